@@ -1,0 +1,225 @@
+Sangro-LDPC interface
+=====================
+
+The decoder is fed one data-set block at a time on the soft-input port and returns its hard decisions on the
+hard-output port. Software sets the number of rounds and the LLR table and reads the block status through an
+AHB-Lite slave. A neighbour's write-data bus passes through the block unchanged.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - decoder clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - decoder reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - register and pass-through clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``soft_in_valid``
+     - in
+     - 1
+     - core
+     - a soft-input beat is offered
+   * - ``soft_in_data``
+     - in
+     - 256
+     - core
+     - 128 soft reads
+   * - ``soft_in_ready``
+     - out
+     - 1
+     - core
+     - the beat is accepted
+   * - ``hard_out_valid``
+     - out
+     - 1
+     - core
+     - a hard-output beat is offered
+   * - ``hard_out_data``
+     - out
+     - 256
+     - core
+     - 256 hard decisions
+   * - ``hard_out_ready``
+     - in
+     - 1
+     - core
+     - the beat is accepted
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs: ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - interrupt, active high, level
+   * - ``pass_in_valid``, ``pass_in_data``
+     - in
+     - 1, 512
+     - fabric
+     - neighbour's write-data bus, west edge
+   * - ``pass_out_valid``, ``pass_out_data``
+     - out
+     - 1, 512
+     - fabric
+     - the same bus two ``fabric_clk`` edges later, east edge
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - both
+     - scan chains: 16 through the partitions (chain ``4p + n`` is chain ``n`` of partition ``p``), two of the
+       top's core flops (16 and 17) and two of its fabric flops (18 and 19)
+
+Soft input
+----------
+
+A beat is transferred at a rising edge of ``core_clk`` where ``soft_in_valid`` and ``soft_in_ready`` are both 1.
+``soft_in_data`` must not change while ``soft_in_valid`` is 1 and the beat has not been accepted. A block is 1,536
+beats in row-major order: beat ``n`` holds bits ``128 x (n % 24)`` to ``128 x (n % 24) + 127`` of row ``n / 24``.
+Soft read ``i`` of a beat is in bits ``2i+1:2i``, the hard bit in bit ``2i`` and the reliability bit in bit
+``2i+1``.
+
+``soft_in_ready`` is 0 while ``core_rst_n`` is low (from the moment it falls, not from the next edge), while the
+core holds no configuration, and from the last beat of a block until its last column pass has ended. There is no
+other limit, so the next block's beats are taken while the previous block unloads.
+
+Hard output
+-----------
+
+A beat is transferred at a rising edge of ``core_clk`` where ``hard_out_valid`` and ``hard_out_ready`` are both 1.
+A block's result is 768 beats in row-major order: beat ``n`` holds the decisions of bits ``256 x (n % 12)`` to
+``256 x (n % 12) + 255`` of row ``n / 12``, bit ``i`` of the beat being bit ``256 x (n % 12) + i``. A decision is
+1 where the decoder decided a 1. ``hard_out_data`` holds still while ``hard_out_valid`` is 1 and the beat is not
+accepted. ``hard_out_valid`` is 0 while ``core_rst_n`` is low.
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[4:2]`` and ignores the other address bits. Every transfer completes with no wait
+state and an OKAY response. Only 32-bit transfers are defined: the byte lanes of a smaller write are all written.
+A write to a read-only register or its read-only bits has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C445043
+     - identification
+   * - 0x04
+     - ``CONFIG``
+     - RW
+     - 0x00000004
+     - ``[2:0] ROUNDS``, 1 to 4. A write of 0 or of 5 to 7 leaves the field unchanged
+   * - 0x08
+     - ``LLR_TABLE``
+     - RW
+     - 0x000097E2
+     - ``[15:0]`` LLR of soft read ``n`` in bits ``4n+3:4n`` (two's complement)
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - ``[0] BUSY`` a block is loaded or being decoded, ``[1] PASSED`` the last finished block satisfied every
+       check, ``[2] ABORTED`` the last event from the core was a core reset, ``[3] SYNCING`` a configuration is
+       on its way to the core
+   * - 0x10
+     - ``IRQ_STATUS``
+     - W1C
+     - 0x00000000
+     - ``[0] DONE`` a block finished, ``[1] ABORT`` a core reset ended
+   * - 0x14
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00000000
+     - ``[1:0]`` enables of the two sources
+   * - 0x18
+     - ``BLOCK_COUNT``
+     - RO
+     - 0x00000000
+     - ``[15:0]`` blocks finished since the fabric reset, wrapping
+   * - 0x1C
+     - ``FAIL_COUNT``
+     - RO
+     - 0x00000000
+     - ``[15:0]`` finished blocks that failed the syndrome check, wrapping
+
+``irq`` is 1 where ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and 0 while ``fabric_rst_n`` is low.
+
+The block's ``DONE`` event is raised when its last hard-output beat has been accepted. ``BUSY`` then falls unless
+the next block has begun to load.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``CONFIG`` or ``LLR_TABLE`` written while a block is decoded
+     - the register reads back the new value at once. The running block keeps the configuration that it sampled
+       when its load completed, and the next block uses the new one if it has reached the core by then
+       (``SYNCING`` is 0)
+   * - two configuration writes closer than a handshake
+     - the core receives the last value written. An intermediate value may be skipped
+   * - an event from the core and a W1C write of the same ``IRQ_STATUS`` bit in one cycle
+     - the bit is set (the event wins)
+   * - ``DONE`` and ``ABORT`` in one cycle
+     - both bits are set
+   * - a soft-input beat offered while ``core_rst_n`` is low, or in the cycle in which it falls
+     - not accepted, and the beat must be offered again after the reset
+   * - a hard-output beat during a core reset
+     - not offered. The block is aborted, and its remaining beats are never sent
+   * - an AHB-Lite transfer while ``fabric_rst_n`` is low
+     - ``ahb_hreadyout`` is 0, so no transfer completes. The first transfer after the reset completes normally
+   * - a configuration write during a fabric reset
+     - not possible, as above. After the reset ends the core receives the reset configuration
+   * - the pass-through bus during either reset
+     - unaffected: ``pass_out_`` equals ``pass_in_`` of two ``fabric_clk`` edges before
+   * - the first cycle after ``core_rst_n`` rises
+     - ``soft_in_ready`` is 0 until the core's synchronized reset has been released and the configuration has
+       arrived again. ``hard_out_valid`` is 0 and the first block loaded afterwards is decoded normally
+   * - the first cycle after ``fabric_rst_n`` rises
+     - ``ahb_hreadyout`` stays 0 until the slave's synchronized reset has been released (three ``fabric_clk``
+       edges), so a transfer started in that cycle waits and then completes normally, reading reset values

@@ -1,0 +1,443 @@
+Sangro-LDPC specification
+=========================
+
+Sangro-LDPC decodes one data-set block of 64 rows by 3,072 bits at a time. Every row is a codeword of the row
+code and every column is a codeword of the column code, so the block is a product codeword. The decoder runs
+``ROUNDS`` rounds (1 to 4, normally 4). Each round is a row pass followed by a column pass, and each pass runs two
+layered min-sum iterations on every codeword of its direction. Passes exchange 4-bit extrinsics through an
+on-chip array, and the hard decisions leave after the last column pass.
+
+The design is a top level, ``ldpc_top``, that holds the array in 18 single-port SRAMs and instantiates one hardened
+partition, ``ldpc_partition``, four times (``u_partition_0`` to ``u_partition_3``). The four partitions run the
+same schedule in lockstep on different data. The requirements are in the customer's requirements document. The
+algorithm background is the thesis on a 2-bit soft-input LDPC decoder for NAND flash (Chapters 3 and 5).
+
+Codes
+-----
+
+Bit ``b`` of row ``r`` (``0 <= r < 64``, ``0 <= b < 3072``) sits in segment ``s = b / 64`` at position
+``i = b % 64``. A segment is the unit of every transfer between the array and a partition.
+
+Row code
+~~~~~~~~
+
+The row code has length 3,072 and circulant size Z = 64. Its base matrix is 3 x 48 and every entry is a shifted
+identity, so each of the 192 checks has weight 48 and each bit has weight 3. Base row ``k`` is called layer ``k``.
+Check ``l`` of layer ``k`` (``0 <= l < 64``) contains, for every segment ``c``, the bit at position
+``(l + SR[k][c]) % 64`` of segment ``c``. Its edges are taken in increasing ``c``.
+
+Column code
+~~~~~~~~~~~
+
+The column code has length 64 and circulant size Z = 4. Its base matrix is 6 x 16 with three entries in every
+base column and eight in every base row, so it has 24 checks of weight 8 and design rate 0.625. Where base row
+``u`` has an entry in base column ``j`` with shift ``SC[u][j]``, check ``4u + t`` (``0 <= t < 4``) contains row
+``4j + (t + SC[u][j]) % 4``. Its edges are taken in increasing ``j``.
+
+Shift tables
+~~~~~~~~~~~~
+
+Both tables are found by ``model/code_search.py`` with a fixed seed. The same script proves that neither matrix
+has a cycle of length four, computes the rank and rate of each code, orders the column checks for the schedule,
+and writes ``rtl/ldpc_code_pkg.sv``. The tables and figures it printed are listed in the section Code tables.
+
+Number formats
+--------------
+
+All values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - range
+     - bits
+     - rule
+   * - soft read
+     - ``{reliable, hard}``
+     - 2
+     - ``hard`` = 1 where the channel read a 1, ``reliable`` = 1 outside the threshold
+   * - channel LLR
+     - -8 to +7
+     - 4
+     - ``LLR_TABLE`` entry selected by the soft read as an index
+   * - extrinsic
+     - -7 to +7
+     - 4
+     - ``sat4(x) = min(7, max(-7, x))``
+   * - prior
+     - -15 to +14
+     - 5
+     - LLR + incoming extrinsic (the extrinsic is 0 in the first row pass)
+   * - check message R
+     - -5 to +5
+     - sign and 3-bit magnitude
+     - see below
+   * - v2c value Q
+     - -25 to +24
+     - 6
+     - ``Q = P - R_old``, the prior plus two messages
+   * - posterior P
+     - -30 to +29
+     - 6
+     - the prior plus three messages
+
+The reset value of ``LLR_TABLE`` is ``{-7, +7, -2, +2}`` for indices 3 to 0. It follows the thesis (Section 5.1):
+channel levels ``Vmin = 0.5`` and ``Vmax = 1.75`` in a Q2.2 format, with a data 0 sent as +1. Because every
+posterior is the prior plus exactly three messages, no internal value can leave its range, and no adder in the
+datapath saturates. The only saturation is ``sat4`` on the extrinsic that leaves a pass.
+
+Check-node rule
+~~~~~~~~~~~~~~~
+
+For each edge ``e`` of a check, in edge order:
+
+- ``Q_e = P - R_old_e``, with ``R_old_e = 0`` in the first iteration of a pass.
+- ``m_e = min(|Q_e|, 7)`` and ``s_e = 1`` where ``Q_e < 0``.
+- The running state starts at ``min1 = min2 = 7``, ``index = 0``, ``parity = 0``. Where ``m_e < min1``, the state
+  becomes ``min2 = min1``, ``min1 = m_e``, ``index = e``. Otherwise, where ``m_e < min2``, ``min2 = m_e``.
+  ``parity`` is the XOR of all ``s_e``.
+
+After the last edge, both minima are scaled by 3/4 with ties rounded up, ``scale(m) = (3m + 2) >> 2``, which maps
+0 to 7 onto 0, 1, 2, 2, 3, 4, 5, 5. The new message of edge ``e`` has magnitude ``scale(min2)`` where
+``e = index`` and ``scale(min1)`` elsewhere, and it is negative where ``parity XOR s_e = 1``. A magnitude of 0 is
+the value 0 whatever its sign. The posterior written back is ``P_new = Q_e + R_new_e``.
+
+Extrinsic and hard decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extrinsic that a pass leaves for a bit is ``sat4`` of the sum of the bit's three final check messages, which
+equals ``sat4(P_final - prior)``. In the last column pass a hard decision leaves instead, 1 where ``P_final < 0``
+and 0 otherwise.
+
+Decoding schedule
+-----------------
+
+A pass runs two iterations. The result of a pass is defined by this sequential order, and the hardware must give
+exactly the same result.
+
+- Row pass, per row codeword: layers 0, 1, 2, 0, 1, 2. A layer updates its 64 checks, which share no bit, all at
+  once.
+- Column pass, per column codeword: the 24 checks in the order ``COLUMN_ORDER`` of the section Code tables, then
+  the same order again. Each check reads its eight rows, in edge order, after every earlier check that shares a row
+  has written it.
+
+The extrinsic array holds one 4-bit value per bit. A row pass reads the column extrinsic of each bit (zero in the
+first round) and overwrites it with the row extrinsic. A column pass reads the row extrinsic and overwrites it with
+the column extrinsic, or in the last column pass with the hard decision.
+
+Block schedule and cycle budget
+-------------------------------
+
+The timing constants below are shared by the RTL and the cycle counter of the reference model, which must agree
+within 0.5% on every block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``ROW_LOOP``
+     - 9
+     - cycles from the read of a row layer's last segment to the write of its first segment
+   * - ``COLUMN_LOOP``
+     - 5
+     - the same for a column check (both shifters are bypassed)
+   * - ``FETCH_LATENCY``
+     - 4
+     - cycles from a request on ``fetch_`` to its data on ``prior_``
+   * - ``READ_LEAD``
+     - 4
+     - cycles from a first fetch to the posterior read slot that it replaces
+   * - ``WRITE_LEAD``
+     - 6
+     - cycles from a column re-fetch to the final write that it serves
+   * - ``TURNAROUND``
+     - 16
+     - cycles of the sequencer between the end of one pass and the start of the next
+
+Times count the cycle in which an SRAM samples its address. A read slot sees every write made in an earlier cycle.
+
+Row pass
+~~~~~~~~
+
+Partition ``p`` decodes rows ``4k + p`` for ``k = 0 .. 15``. Within a codeword the six layers follow each other
+with ``ROW_LOOP`` idle cycles between them, so that a layer reads segment ``c`` exactly one cycle after the layer
+before it wrote segment ``c``. A codeword takes ``6 x 48 + 5 x 9 = 333`` cycles of reads. The next codeword's first
+layer starts right after the last read of the one before, since it works in the other half of the posterior RAM.
+The first layer of the first iteration reads its priors from the fetch stream, one segment a cycle, so a row prior
+is fetched exactly once. The last layer forms each segment's extrinsic from the three final messages.
+
+Column pass
+~~~~~~~~~~~
+
+Partition ``p`` decodes segments ``4g + p`` for ``g = 0 .. 11``, lane ``i`` holding column ``64s + i``. One
+group of 64 columns takes 2 x 24 checks of 8 read slots. A check starts at the first cycle at which all its reads
+see the writes of the checks before it (``COLUMN_LOOP`` from the last read of a check to its first write, then one
+write a cycle in edge order). The first read of each row in the first iteration takes its prior from the fetch
+stream. The final write of each row in the second iteration is matched with its prior, fetched again
+``WRITE_LEAD`` cycles before, and the extrinsic ``sat4(P_final - prior)`` leaves. Each cycle carries at most one
+fetch request. Where a group's re-fetches would meet the next group's first fetches, the next group starts later.
+The per-slot start offsets that follow from these rules are computed by ``model/code_search.py`` and listed in the
+section Code tables.
+
+Block
+~~~~~
+
+A block is loaded (1,536 beats), decoded in ``2 x ROUNDS`` passes with a turnaround before each, and unloaded
+(768 beats). The next block's load can run during the unload. The figure ``block_cycles`` counts core cycles from
+the first accepted soft-input beat of a block to its last accepted hard-output beat, with no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - planned cycles
+   * - load, 1,536 beats
+     - 1,536
+   * - row pass, ``16 x 333`` plus the last write-back tail
+     - 5,384
+   * - column pass, 12 groups with check-order stalls and 11 serialized boundaries
+     - about 5,000
+   * - four rounds
+     - about 41,536
+   * - turnarounds, 8 x 16
+     - 128
+   * - unload, 768 beats
+     - 768
+   * - total
+     - about 43,968 (limit 46,000)
+
+The measured figures are in the section Code tables and in the run records.
+
+Partition
+---------
+
+Ports
+~~~~~
+
+Every partition port is on ``core_clk`` and is registered inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized by the top
+   * - ``ctl_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a pass
+   * - ``ctl_column``
+     - in
+     - 1
+     - 0 for a row pass, 1 for a column pass, sampled with ``ctl_start``
+   * - ``ctl_first``
+     - in
+     - 1
+     - first row pass of a block: the incoming extrinsic is taken as 0, sampled with ``ctl_start``
+   * - ``ctl_last``
+     - in
+     - 1
+     - last column pass: hard decisions leave, sampled with ``ctl_start``
+   * - ``ctl_index``
+     - in
+     - 2
+     - partition index ``p``, static
+   * - ``ctl_llr_table``
+     - in
+     - 16
+     - four 4-bit LLRs, entry ``n`` in bits ``4n+3:4n``, stable during a pass
+   * - ``status_busy``
+     - out
+     - 1
+     - a pass is running
+   * - ``status_done``
+     - out
+     - 1
+     - one-cycle pulse after the pass's last result has been sent
+   * - ``status_check_ok``
+     - out
+     - 1
+     - every column check was satisfied in the last column pass (valid with ``status_done``)
+   * - ``fetch_valid``
+     - out
+     - 1
+     - a prior request
+   * - ``fetch_row``
+     - out
+     - 6
+     - row of the requested segment
+   * - ``fetch_segment``
+     - out
+     - 6
+     - segment
+   * - ``prior_valid``
+     - in
+     - 1
+     - data for the request made ``FETCH_LATENCY`` cycles before
+   * - ``prior_soft``
+     - in
+     - 128
+     - the segment's 64 soft reads, position ``i`` in bits ``2i+1:2i``
+   * - ``prior_extrinsic``
+     - in
+     - 256
+     - the segment's 64 incoming extrinsics, position ``i`` in bits ``4i+3:4i``
+   * - ``result_valid``
+     - out
+     - 1
+     - a result word
+   * - ``result_row``
+     - out
+     - 6
+     - its row
+   * - ``result_segment``
+     - out
+     - 6
+     - its segment
+   * - ``result_data``
+     - out
+     - 256
+     - 64 extrinsics as in ``prior_extrinsic``, or in the last column pass 64 hard decisions in bits 63:0 and zeros
+       above
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, also the test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+A pass must not be started while ``status_busy`` is high. The partition gives exactly one result word for each
+segment of its codewords in every pass (768 words in a row pass and 768 in a column pass).
+
+Column-check flag
+~~~~~~~~~~~~~~~~~
+
+In the last column pass each lane watches every edge of the second iteration. ``status_check_ok`` is 1 only if,
+in every lane, every check of the second iteration read signs with even parity and no write of that iteration
+changed the sign of the posterior that its check had read. The sign of a value is 1 where it is negative. When the
+flag is 1 the final hard decisions satisfy every column check. When it is 0 they may still satisfy them.
+
+Memories
+~~~~~~~~
+
+All 15 memories are ``fakeregfile_128x64`` (two-port, one read and one write a cycle) behind
+``ram_2port_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - use
+   * - posterior RAM 0 to 5
+     - posteriors, 6 bits a lane. Codeword or group ``n`` uses addresses ``64 x (n % 2)`` up, segment ``c`` (row
+       pass) or row ``r`` (column pass) at offset ``c`` or ``r``
+   * - posterior RAM 6
+     - check store bit-plane 2
+   * - check RAM 0 to 5
+     - v2c FIFO, Q of the current layer or check, 6 bits a lane
+   * - check RAM 6 and 7
+     - check store bit-planes 0 and 1
+
+Top
+---
+
+Array
+~~~~~
+
+Six ``fakeram7_256x256`` macros hold the channel soft reads. A word holds the 128 soft reads of a segment pair
+(segments ``2q`` and ``2q + 1`` of a row). Pair ``q`` of row ``r`` is in channel macro ``(r + q) % 6`` at address
+``4r + q / 6``.
+
+Twelve macros hold the extrinsics, one segment of 64 x 4 bits a word, as four bank groups of three. Segment ``s``
+of row ``r`` is in group ``(r + s) % 4``, macro ``s / 16`` of that group, at address ``16 x (s % 16) + r / 4``.
+The reference model checks that both maps give every word its own place.
+
+In row order the four partitions request rows ``4k`` to ``4k + 3`` of one segment, and in column order one row of
+segments ``4g`` to ``4g + 3``, so in both orders they hit four different groups. The hard-output packer reads
+segments ``4j`` to ``4j + 3`` of one row in one cycle, again four groups.
+
+Bank crossbar
+~~~~~~~~~~~~~
+
+``bank_crossbar`` serves the four partitions' fetch streams and result streams.
+
+- Fetch. A request on ``fetch_`` in cycle ``t`` is registered, its channel word and extrinsic word are read in
+  cycle ``t + 1``, the read data is registered in cycle ``t + 2``, rotated to its partition and the soft-read half
+  selected in cycle ``t + 3``, and it is driven on ``prior_`` in cycle ``t + 4``. In the first row pass of a block
+  the extrinsic macros are not read and ``prior_extrinsic`` is 0.
+- Results. Each group has a write buffer of 8 words. A word retires into its macro in a cycle in which no fetch
+  reads that macro. The sequencer does not start the next pass until every buffer is empty.
+- A read and a write of the same word never meet: within a pass every word is fetched before its result is made,
+  and a pass reads words that an earlier pass wrote only after the buffers have drained.
+
+Round sequencer
+~~~~~~~~~~~~~~~
+
+``round_sequencer`` samples the core copy of the configuration when a block's load completes. It then runs exactly
+``ROUNDS`` rounds. Before each pass it waits ``TURNAROUND`` cycles, which cover the partitions' done pulses and the
+drain of the write buffers, then pulses ``ctl_start`` with ``ctl_column``, ``ctl_first`` (first row pass) and
+``ctl_last`` (last column pass). There is no early stop, so the last column pass always stores hard decisions.
+After the last pass the unload starts, and the channel array is free for the next block's load.
+
+Syndrome check
+~~~~~~~~~~~~~~
+
+A block is reported as satisfied when every row check and every column check holds on the hard decisions that
+leave. Column checks come from the partitions' ``status_check_ok`` of the last column pass. Row checks are computed
+by ``hard_output_packer`` on the output stream. For each row and each layer ``k`` it keeps 64 parity bits, and
+segment ``c`` of the row adds its 64 hard decisions rotated by ``SR[k][c]``, so that check ``l`` collects the
+decision at position ``(l + SR[k][c]) % 64``. A row is satisfied when all 192 parities are zero after its 48th
+segment.
+
+Soft input and hard output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``soft_input_packer`` writes one channel word for each accepted beat, in row-major order: beat ``n`` of a block
+holds pair ``n % 24`` of row ``n / 24``. ``hard_output_packer`` reads four words for each beat and sends 768 beats in
+row-major order: beat ``n`` holds segments ``4 x (n % 12)`` to ``4 x (n % 12) + 3`` of row ``n / 12``.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ahb_slave`` and ``register_file`` run on ``fabric_clk``, the decoder on ``core_clk``. The two are asynchronous.
+
+- Configuration (``ROUNDS`` and ``LLR_TABLE``) crosses from the fabric to the core by a four-phase request and
+  acknowledge handshake. The fabric side holds the data in registers that are not reset, raises a request, and
+  changes the data only after the acknowledge has returned low. The request and the acknowledge each pass a
+  two-flop ``synchronizer``. The core copies the held data on the synchronized request's rising edge.
+- Status (busy, block done with its syndrome result, and a core reset) crosses back from the core to the fabric in
+  the same way.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released synchronously by a
+``reset_synchronizer`` of two flops in each domain. Every other flop has a synchronous reset or none. The outputs
+``soft_in_ready``, ``hard_out_valid``, ``ahb_hreadyout`` and ``irq`` are gated by the raw reset input of their
+domain, so no transfer completes at the first clock edge after a reset is asserted between two edges.
+
+- A core reset alone aborts the block in progress, including its load or unload, and discards the core copy of the
+  configuration. When it ends, the core sends a status with the aborted flag. The fabric side answers by sending the
+  current configuration again, and the core accepts soft input only once it holds a configuration.
+- A fabric reset alone returns the registers to their reset values. A block in progress completes with the
+  configuration that it sampled, and its done status is taken by the fabric side once the reset has ended. When
+  the fabric reset ends, the register file sends its reset configuration to the core.
+- The pass-through bus has no reset. Its two stages follow the inputs through either reset.
