@@ -129,9 +129,11 @@ accepted. ``hard_out_valid`` is 0 while ``core_rst_n`` is low.
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[4:2]`` and ignores the other address bits. Every transfer completes with no wait
-state and an OKAY response. Only 32-bit transfers are defined: the byte lanes of a smaller write are all written.
-A write to a read-only register or its read-only bits has no effect.
+The slave decodes ``ahb_haddr[4:2]`` and ignores the other address bits. Every transfer completes with an OKAY
+response and no wait state, except a transfer whose data phase meets a fabric reset (see below). Only 32-bit transfers are
+defined: the byte lanes of a smaller write are all written. A write to a read-only register or its read-only bits
+has no effect, unused bits read 0, and a read in the cycle after a write to the same register returns the written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +162,9 @@ A write to a read-only register or its read-only bits has no effect.
      - ``STATUS``
      - RO
      - 0x00000000
-     - ``[0] BUSY`` a block is loaded or being decoded, ``[1] PASSED`` the last finished block satisfied every
-       check, ``[2] ABORTED`` the last event from the core was a core reset, ``[3] SYNCING`` a configuration is
-       on its way to the core
+     - ``[0] BUSY`` a block is loaded or being decoded, ``[1] PASSED`` the last finished block passed the
+       syndrome check, ``[2] ABORTED`` the last event from the core was a core reset, ``[3] SYNCING`` a
+       configuration is on its way to the core
    * - 0x10
      - ``IRQ_STATUS``
      - W1C
@@ -186,6 +188,11 @@ A write to a read-only register or its read-only bits has no effect.
 
 ``irq`` is 1 where ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and 0 while ``fabric_rst_n`` is low.
 
+A block passes the syndrome check when every row check holds on its hard decisions and every partition's
+column-check flag was 1 (specification, section Column-check flag). The flag is conservative, so a block whose
+decisions do satisfy every column check can still be reported as failing. ``SYNCING`` falls when the core's
+acknowledge has returned, by which time the core holds the new configuration.
+
 The block's ``DONE`` event is raised when its last hard-output beat has been accepted. ``BUSY`` then falls unless
 the next block has begun to load.
 
@@ -203,16 +210,29 @@ Where requests meet
        (``SYNCING`` is 0)
    * - two configuration writes closer than a handshake
      - the core receives the last value written. An intermediate value may be skipped
+   * - a block's load completes while ``SYNCING`` is 1
+     - the block uses the configuration of the last complete message, which can be the old one, the new one, or a
+       new ``CONFIG`` with the old ``LLR_TABLE``. Software that changes both writes them before the block starts
+   * - a block's load completes while the previous block is still unloading
+     - the block waits, and its first pass starts after the previous block's last hard-output beat is accepted
    * - an event from the core and a W1C write of the same ``IRQ_STATUS`` bit in one cycle
      - the bit is set (the event wins)
    * - ``DONE`` and ``ABORT`` in one cycle
      - both bits are set
    * - a soft-input beat offered while ``core_rst_n`` is low, or in the cycle in which it falls
-     - not accepted, and the beat must be offered again after the reset
+     - not accepted. The block is aborted, and the source restarts it from beat 0 after the reset. The rule that
+       ``soft_in_data`` holds still until accepted does not apply across a core reset
    * - a hard-output beat during a core reset
      - not offered. The block is aborted, and its remaining beats are never sent
-   * - an AHB-Lite transfer while ``fabric_rst_n`` is low
-     - ``ahb_hreadyout`` is 0, so no transfer completes. The first transfer after the reset completes normally
+   * - a core reset soon after a block's last hard-output beat, before its done status has crossed
+     - the block may be reported by ``ABORT`` alone, without ``DONE`` and without counting in ``BLOCK_COUNT``
+   * - an AHB-Lite transfer whose data phase meets a fabric reset
+     - ``ahb_hreadyout`` is 0 from the moment ``fabric_rst_n`` falls until the slave's synchronized reset has been
+       released (three ``fabric_clk`` edges after ``fabric_rst_n`` rises). The transfer then completes normally:
+       a write takes effect after the reset and a read returns the value after the reset. The address-phase
+       registers have no reset, so they keep the transfer through the reset
+   * - ``fabric_rst_n`` low while the bus is idle or addresses another slave
+     - ``ahb_hreadyout`` stays 1
    * - a configuration write during a fabric reset
      - not possible, as above. After the reset ends the core receives the reset configuration
    * - the pass-through bus during either reset
@@ -221,5 +241,5 @@ Where requests meet
      - ``soft_in_ready`` is 0 until the core's synchronized reset has been released and the configuration has
        arrived again. ``hard_out_valid`` is 0 and the first block loaded afterwards is decoded normally
    * - the first cycle after ``fabric_rst_n`` rises
-     - ``ahb_hreadyout`` stays 0 until the slave's synchronized reset has been released (three ``fabric_clk``
-       edges), so a transfer started in that cycle waits and then completes normally, reading reset values
+     - a transfer started in that cycle waits, as above, then completes normally. It reads reset values, except ``STATUS``: ``SYNCING`` is 1 while the reset
+       configuration crosses, and ``BUSY`` shows the core's state once the core has answered that configuration

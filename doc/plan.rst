@@ -158,6 +158,9 @@ within 0.5% on every block.
      - cycles of the sequencer between the end of one pass and the start of the next
 
 Times count the cycle in which an SRAM samples its address. A read slot sees every write made in an earlier cycle.
+The requirement's update loop of at most 9 cycles is read as the pipeline latency from a layer's or check's last
+read to its first write. The later words of the layer follow one a cycle, because the posterior RAM has one write
+port.
 
 Row pass
 ~~~~~~~~
@@ -186,8 +189,10 @@ Block
 ~~~~~
 
 A block is loaded (1,536 beats), decoded in ``2 x ROUNDS`` passes with a turnaround before each, and unloaded
-(768 beats). The next block's load can run during the unload. The figure ``block_cycles`` counts core cycles from
-the first accepted soft-input beat of a block to its last accepted hard-output beat, with no backpressure.
+(768 beats). The next block's load can run during the unload, but its first pass starts only after the previous
+block's last hard-output beat has been accepted, because the passes overwrite the extrinsic words that hold the
+hard decisions. The figure ``block_cycles`` counts core cycles from the first accepted soft-input beat of a block
+to its last accepted hard-output beat, with a source that offers a beat every cycle and no backpressure.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +209,12 @@ the first accepted soft-input beat of a block to its last accepted hard-output b
      - about 41,536
    * - turnarounds, 8 x 16
      - 128
+   * - pass fill and drain, load and unload pipelines
+     - about 60
    * - unload, 768 beats
      - 768
    * - total
-     - about 43,968 (limit 46,000)
+     - about 44,030 (limit 46,000)
 
 The measured figures are in the section Code tables and in the run records.
 
@@ -217,7 +224,8 @@ Partition
 Ports
 ~~~~~
 
-Every partition port is on ``core_clk`` and is registered inside the partition.
+Every partition port is on ``core_clk``. Every port but the clock, the reset and the scan ports is registered
+inside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +364,12 @@ All 15 memories are ``fakeregfile_128x64`` (two-port, one read and one write a c
    * - check RAM 6 and 7
      - check store bit-planes 0 and 1
 
+The check store holds 384 bits a lane. A row codeword uses three edge signs a segment (one a layer) and keeps the
+three layers' minima, index and parity in registers. A column group uses 16 bits a check: the pair of scaled minima
+(``scale(min1) <= scale(min2) <= 5``, 21 pairs coded in 5 bits), the 3-bit index and the eight edge signs, whose XOR
+is the parity. That is 24 x 16 = 384 bits, so the store is full in a column pass and a new group may write a
+check's slot only after the previous group has read it for the last time.
+
 Top
 ---
 
@@ -367,7 +381,9 @@ Six ``fakeram7_256x256`` macros hold the channel soft reads. A word holds the 12
 ``4r + q / 6``.
 
 Twelve macros hold the extrinsics, one segment of 64 x 4 bits a word, as four bank groups of three. Segment ``s``
-of row ``r`` is in group ``(r + s) % 4``, macro ``s / 16`` of that group, at address ``16 x (s % 16) + r / 4``.
+of row ``r`` is in group ``(r + s) % 4``, macro ``(s / 16 + r) % 3`` of that group, at address
+``16 x (s % 16) + r / 4``. The macro term spreads the rows of one segment over the group's three macros, so in a
+column pass a result word can retire into one macro while a fetch reads another.
 The reference model checks that both maps give every word its own place.
 
 In row order the four partitions request rows ``4k`` to ``4k + 3`` of one segment, and in column order one row of
@@ -424,15 +440,24 @@ Clock-domain crossings
   changes the data only after the acknowledge has returned low. The request and the acknowledge each pass a
   two-flop ``synchronizer``. The core copies the held data on the synchronized request's rising edge.
 - Status (busy, block done with its syndrome result, and a core reset) crosses back from the core to the fabric in
-  the same way.
+  the same way. The core sends a status message when its busy state changes, when a block has been unloaded, when
+  its reset ends, and when it receives a configuration, so the fabric's view is correct again soon after a fabric
+  reset.
+- After its own reset, each sender keeps its request low and its data still for at least 12 of its own cycles,
+  and then until its synchronized acknowledge reads 0. A reset pulse can be shorter than a period of the other
+  clock, so without this rule the receiver could miss the low request and lose the message. The acknowledge
+  synchronizer of each sender resets to 1.
 
 Resets
 ~~~~~~
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released synchronously by a
 ``reset_synchronizer`` of two flops in each domain. Every other flop has a synchronous reset or none. The outputs
-``soft_in_ready``, ``hard_out_valid``, ``ahb_hreadyout`` and ``irq`` are gated by the raw reset input of their
-domain, so no transfer completes at the first clock edge after a reset is asserted between two edges.
+``soft_in_ready``, ``hard_out_valid`` and ``irq`` are gated by the raw reset input of their domain, so no transfer
+completes at the first clock edge after a reset is asserted between two edges. ``ahb_hreadyout`` is gated the same
+way, but only in a data phase addressed to the block. A flop with no reset records whether the current data phase
+is ours, so ``ahb_hreadyout`` stays high during a reset when the bus is idle or busy elsewhere, as AHB-Lite
+expects.
 
 - A core reset alone aborts the block in progress, including its load or unload, and discards the core copy of the
   configuration. When it ends, the core sends a status with the aborted flag. The fabric side answers by sending the
