@@ -1,0 +1,431 @@
+// Bank crossbar between the four partitions and the channel and extrinsic arrays.
+module bank_crossbar (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               first_pass,
+
+  input  logic [3:0]         fetch_valid,
+  input  logic [3:0][5:0]    fetch_row,
+  input  logic [3:0][5:0]    fetch_segment,
+  output logic [3:0]         prior_valid,
+  output logic [3:0][127:0]  prior_soft,
+  output logic [3:0][255:0]  prior_extrinsic,
+
+  input  logic [3:0]         result_valid,
+  input  logic [3:0][5:0]    result_row,
+  input  logic [3:0][5:0]    result_segment,
+  input  logic [3:0][255:0]  result_data,
+  output logic               buffers_empty,
+
+  input  logic               unload_valid,
+  input  logic [5:0]         unload_row,
+  input  logic [3:0]         unload_beat,
+  input  logic               unload_hold,
+  output logic               unload_data_valid,
+
+  input  logic               load_valid,
+  input  logic [5:0]         load_select,
+  input  logic [7:0]         load_address,
+
+  output logic [5:0]         channel_enable,
+  output logic [5:0]         channel_write,
+  output logic [5:0][7:0]    channel_address,
+  input  logic [5:0][255:0]  channel_read_data,
+
+  output logic [11:0]        extrinsic_enable,
+  output logic [11:0]        extrinsic_write,
+  output logic [11:0][7:0]   extrinsic_address,
+  output logic [3:0][255:0]  extrinsic_write_data,
+  input  logic [11:0][255:0] extrinsic_read_data
+);
+
+  // A request has one slot per partition and moves through the request
+  // register (stage 1), the array address registers (stage 2), the array read
+  // (stage 3) and the prior registers (stage 4). The unload uses the same slots
+  // for segments 4j to 4j + 3 of a row, and every stage holds while the
+  // hard-output port is stalled. Extrinsic macro n = 3g + b is bank b of group g.
+
+  // STAGE 1: REQUEST REGISTERS
+  logic [3:0][5:0] request_row;
+  logic [3:0][5:0] request_segment;
+  logic [3:0]      request_soft;
+  logic [3:0]      request_extrinsic;
+  logic            request_unload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_soft <= 4'd0;
+    end else begin
+      request_soft <= fetch_valid & {4{!unload_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_extrinsic <= 4'd0;
+      request_unload <= 1'b0;
+    end else if (!unload_hold) begin
+      request_extrinsic <= {4{unload_valid}} | (fetch_valid & {4{!first_pass}});
+      request_unload <= unload_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unload_hold) begin
+      for (int p = 0; p < 4; p++) begin
+        request_row[p] <= unload_valid ? unload_row : fetch_row[p];
+        request_segment[p] <= unload_valid ? {unload_beat, 2'(p)} : fetch_segment[p];
+      end
+    end
+  end
+
+  // BANK MAPS
+  // Pair q of row r is in channel macro (r + q) % 6 at address 4r + q / 6.
+  // Segment s of row r is in group (r + s) % 4, bank (s / 16 + r) % 3, at
+  // address 16 x (s % 16) + r / 4.
+  function automatic logic [5:0] channel_macro(input logic [5:0] row, input logic [4:0] pair);
+    logic [2:0] row_residue;
+    logic [2:0] pair_residue;
+    logic [3:0] sum;
+    row_residue = 3'(row % 6'd6);
+    pair_residue = 3'(pair % 5'd6);
+    sum = {1'b0, row_residue} + {1'b0, pair_residue};
+    channel_macro = 6'b000001 << (sum >= 4'd6 ? sum - 4'd6 : sum);
+  endfunction
+
+  function automatic logic [1:0] pair_block(input logic [4:0] pair);
+    pair_block = 2'(pair / 5'd6);
+  endfunction
+
+  function automatic logic [1:0] bank_index(input logic [5:0] row, input logic [1:0] block);
+    logic [2:0] sum;
+    sum = 3'(row % 6'd3) + {1'b0, block};
+    bank_index = sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  logic [3:0][5:0] channel_hit;
+  logic [3:0][7:0] channel_slot_address;
+  logic [3:0][3:0] group_hit;
+  logic [3:0][2:0] bank_hit;
+  logic [3:0][7:0] extrinsic_slot_address;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      channel_hit[p] = channel_macro(request_row[p], request_segment[p][5:1]);
+      channel_slot_address[p] = {request_row[p], pair_block(request_segment[p][5:1])};
+      group_hit[p] = 4'b0001 << 2'(request_row[p][1:0] + request_segment[p][1:0]);
+      bank_hit[p] = 3'b001 << bank_index(request_row[p], request_segment[p][5:4]);
+      extrinsic_slot_address[p] = {request_segment[p][3:0], request_row[p][5:2]};
+    end
+  end
+
+  // Requests per macro. In both pass orders and in the unload the four slots
+  // hit four different extrinsic groups. In column passes slots 0 and 1 (and 2
+  // and 3) ask for the two halves of one channel word, so their addresses agree.
+  logic [5:0]       channel_request;
+  logic [5:0][7:0]  channel_request_address;
+  logic [11:0]      extrinsic_request;
+  logic [11:0][7:0] extrinsic_request_address;
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      channel_request[m] = 1'b0;
+      channel_request_address[m] = 8'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (request_soft[p] && channel_hit[p][m]) begin
+          channel_request[m] = 1'b1;
+          channel_request_address[m] = channel_request_address[m] | channel_slot_address[p];
+        end
+      end
+    end
+    for (int n = 0; n < 12; n++) begin
+      extrinsic_request[n] = 1'b0;
+      extrinsic_request_address[n] = 8'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (request_extrinsic[p] && group_hit[p][n / 3] && bank_hit[p][n % 3]) begin
+          extrinsic_request[n] = 1'b1;
+          extrinsic_request_address[n] = extrinsic_request_address[n] | extrinsic_slot_address[p];
+        end
+      end
+    end
+  end
+
+  // STAGE 2: ARRAY ADDRESS REGISTERS
+  logic [5:0]       channel_read;
+  logic [5:0][7:0]  channel_read_address;
+  logic [11:0]      extrinsic_read;
+  logic [11:0][7:0] extrinsic_read_address;
+  logic [3:0]       slot_fetch_2;
+  logic [3:0][5:0]  slot_channel_2;
+  logic [3:0]       slot_half_2;
+  logic [3:0][3:0]  slot_group_2;
+  logic             slot_unload_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_read <= 6'd0;
+      slot_fetch_2 <= 4'd0;
+    end else begin
+      channel_read <= channel_request;
+      slot_fetch_2 <= request_soft;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_read_address <= channel_request_address;
+    for (int p = 0; p < 4; p++) begin
+      slot_channel_2[p] <= channel_hit[p];
+      slot_half_2[p] <= request_segment[p][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extrinsic_read <= 12'd0;
+      slot_group_2 <= 16'd0;
+      slot_unload_2 <= 1'b0;
+    end else if (!unload_hold) begin
+      extrinsic_read <= extrinsic_request;
+      for (int p = 0; p < 4; p++) begin
+        slot_group_2[p] <= request_extrinsic[p] ? group_hit[p] : 4'd0;
+      end
+      slot_unload_2 <= request_unload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unload_hold) begin
+      extrinsic_read_address <= extrinsic_request_address;
+    end
+  end
+
+  // RESULT WRITE BUFFERS
+  // Each group holds up to eight result words. Any held word whose bank is not
+  // read by stage 2 in this cycle may retire, lowest entry first; words of one
+  // pass are all different, so their order does not matter. Strict FIFO order
+  // would block behind a word of the bank that the fetches are using. The
+  // sequencer starts no pass before every buffer is empty, and the schedule
+  // has to keep a buffer from overflowing, since results cannot be stalled.
+  logic [3:0][3:0]   result_group_hit;
+  logic [3:0]        push;
+  logic [3:0][1:0]   push_bank;
+  logic [3:0][7:0]   push_address;
+  logic [3:0][255:0] push_data;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      result_group_hit[p] = 4'b0001 << 2'(result_row[p][1:0] + result_segment[p][1:0]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      push[g] = 1'b0;
+      push_bank[g] = 2'd0;
+      push_address[g] = 8'd0;
+      push_data[g] = 256'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (result_valid[p] && result_group_hit[p][g]) begin
+          push[g] = 1'b1;
+          push_bank[g] = push_bank[g] | bank_index(result_row[p], result_segment[p][5:4]);
+          push_address[g] = push_address[g] | {result_segment[p][3:0], result_row[p][5:2]};
+          push_data[g] = push_data[g] | result_data[p];
+        end
+      end
+    end
+  end
+
+  // Lowest set bit of a word
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    lowest = value & (~value + 8'd1);
+  endfunction
+
+  logic [3:0]      buffer_empty;
+  logic [3:0][2:0] retire_bank;       // one-hot bank of the retiring word
+  logic [3:0][7:0] retire_address;
+
+  for (genvar g = 0; g < 4; g++) begin : gen_buffer
+    logic [7:0]   held;
+    logic [7:0]   allocate;
+    logic [7:0]   candidate;
+    logic [7:0]   retire;
+    logic [2:0]   busy_bank;
+    logic [2:0]   entry_bank [8];     // one-hot
+    logic [7:0]   entry_address [8];
+    logic [255:0] entry_data [8];
+
+    assign busy_bank = extrinsic_read[3 * g +: 3] & {3{!unload_hold}};
+    assign allocate = lowest(~held);
+
+    for (genvar e = 0; e < 8; e++) begin : gen_entry
+      logic         entry_clock;
+      logic [2:0]   bank;
+      logic [7:0]   address;
+      logic [255:0] data;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push[g] & allocate[e]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        bank <= 3'b001 << push_bank[g];
+        address <= push_address[g];
+        data <= push_data[g];
+      end
+
+      assign entry_bank[e] = bank;
+      assign entry_address[e] = address;
+      assign entry_data[e] = data;
+      assign candidate[e] = held[e] & ~|(bank & busy_bank);
+    end
+
+    assign retire = lowest(candidate);
+
+    always_comb begin
+      retire_bank[g] = 3'd0;
+      retire_address[g] = 8'd0;
+      extrinsic_write_data[g] = 256'd0;
+      for (int e = 0; e < 8; e++) begin
+        retire_bank[g] = retire_bank[g] | ({3{retire[e]}} & entry_bank[e]);
+        retire_address[g] = retire_address[g] | ({8{retire[e]}} & entry_address[e]);
+        extrinsic_write_data[g] = extrinsic_write_data[g] | ({256{retire[e]}} & entry_data[e]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 8'd0;
+      end else begin
+        held <= (held & ~retire) | (allocate & {8{push[g]}});
+      end
+    end
+
+    assign buffer_empty[g] = held == 8'd0;
+  end
+
+  assign buffers_empty = &buffer_empty;
+
+  // ARRAY PORTS
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      channel_write[m] = load_valid & load_select[m];
+      channel_enable[m] = channel_read[m] | channel_write[m];
+      channel_address[m] = channel_write[m] ? load_address : channel_read_address[m];
+    end
+    for (int n = 0; n < 12; n++) begin
+      extrinsic_write[n] = retire_bank[n / 3][n % 3];
+      extrinsic_enable[n] = (extrinsic_read[n] & !unload_hold) | extrinsic_write[n];
+      extrinsic_address[n] = extrinsic_write[n] ? retire_address[n / 3] : extrinsic_read_address[n];
+    end
+  end
+
+  // STAGE 3: ARRAY READ
+  // The words are selected straight from the macro outputs, one select level
+  // for the bank of a group and one for the slot, which leaves most of the
+  // cycle after the macro's clock-to-output. A macro output holds its word
+  // until the next read, so a held unload keeps its data.
+  logic [3:0]       slot_fetch_3;
+  logic [3:0][11:0] slot_soft_select;   // one-hot macro and half
+  logic [3:0][3:0]  slot_group_3;
+  logic             slot_unload_3;
+  logic [11:0]      bank_select;        // bank of each group read in stage 2
+  logic [3:0][255:0] group_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_fetch_3 <= 4'd0;
+    end else begin
+      slot_fetch_3 <= slot_fetch_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 6; m++) begin
+        slot_soft_select[p][2 * m] <= slot_channel_2[p][m] & !slot_half_2[p];
+        slot_soft_select[p][2 * m + 1] <= slot_channel_2[p][m] & slot_half_2[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_select <= 12'd0;
+      slot_group_3 <= 16'd0;
+      slot_unload_3 <= 1'b0;
+    end else if (!unload_hold) begin
+      bank_select <= extrinsic_read;
+      slot_group_3 <= slot_group_2;
+      slot_unload_3 <= slot_unload_2;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_word[g] = ({256{bank_select[3 * g]}} & extrinsic_read_data[3 * g])
+                    | ({256{bank_select[3 * g + 1]}} & extrinsic_read_data[3 * g + 1])
+                    | ({256{bank_select[3 * g + 2]}} & extrinsic_read_data[3 * g + 2]);
+    end
+  end
+
+  // STAGE 4: PRIOR REGISTERS
+  // In the first row pass no group is selected, so prior_extrinsic is zero
+  for (genvar p = 0; p < 4; p++) begin : gen_prior
+    logic         soft_clock;
+    logic         extrinsic_clock;
+    logic [127:0] soft_word;
+    logic [255:0] extrinsic_word;
+    logic [127:0] soft_prior;
+    logic [255:0] extrinsic_prior;
+
+    clock_gate u_soft_gate (
+      .clk         (clk),
+      .enable      (slot_fetch_3[p]),
+      .test_enable (test_enable),
+      .gated_clk   (soft_clock)
+    );
+
+    clock_gate u_extrinsic_gate (
+      .clk         (clk),
+      .enable      ((slot_fetch_3[p] | slot_unload_3) & !unload_hold),
+      .test_enable (test_enable),
+      .gated_clk   (extrinsic_clock)
+    );
+
+    always_comb begin
+      soft_word = 128'd0;
+      for (int h = 0; h < 12; h++) begin
+        soft_word = soft_word | ({128{slot_soft_select[p][h]}} & channel_read_data[h / 2][128 * (h % 2) +: 128]);
+      end
+      extrinsic_word = 256'd0;
+      for (int g = 0; g < 4; g++) begin
+        extrinsic_word = extrinsic_word | ({256{slot_group_3[p][g]}} & group_word[g]);
+      end
+    end
+
+    always_ff @(posedge soft_clock) begin
+      soft_prior <= soft_word;
+    end
+
+    always_ff @(posedge extrinsic_clock) begin
+      extrinsic_prior <= extrinsic_word;
+    end
+
+    assign prior_soft[p] = soft_prior;
+    assign prior_extrinsic[p] = extrinsic_prior;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_valid <= 4'd0;
+      unload_data_valid <= 1'b0;
+    end else begin
+      prior_valid <= slot_fetch_3;
+      if (!unload_hold) begin
+        unload_data_valid <= slot_unload_3;
+      end
+    end
+  end
+
+endmodule

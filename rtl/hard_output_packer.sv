@@ -1,0 +1,260 @@
+// Hard-output port: unloads the decisions and checks every row code check on the way out.
+module hard_output_packer
+  import ldpc_code_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic         unload_start,
+  output logic         block_done,
+  output logic         rows_ok,
+
+  output logic         unload_valid,
+  output logic [5:0]   unload_row,
+  output logic [3:0]   unload_beat,
+  output logic         unload_hold,
+  input  logic         unload_data_valid,
+  input  logic [255:0] unload_data,
+
+  output logic         hard_out_valid,
+  output logic [255:0] hard_out_data,
+  input  logic         hard_out_ready
+);
+
+  // Beat j of row r carries segments 4j to 4j + 3, read as four slots of the
+  // crossbar. Beats leave the crossbar in order into a two-entry output stage
+  // (output register and skid register). While the skid register is full the
+  // crossbar is held, so no beat is ever dropped.
+
+  // READ REQUESTS
+  logic issuing;
+  logic issue;
+
+  assign issue = issuing & !unload_hold;
+  assign unload_valid = issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      unload_row <= 6'd0;
+      unload_beat <= 4'd0;
+    end else if (unload_start) begin
+      issuing <= 1'b1;
+      unload_row <= 6'd0;
+      unload_beat <= 4'd0;
+    end else if (issue) begin
+      if (unload_beat == 4'd11) begin
+        unload_beat <= 4'd0;
+        unload_row <= unload_row + 6'd1;
+        if (unload_row == 6'd63) begin
+          issuing <= 1'b0;
+        end
+      end else begin
+        unload_beat <= unload_beat + 4'd1;
+      end
+    end
+  end
+
+  // ARRIVALS
+  logic       arrive;
+  logic       arriving;
+  logic [5:0] arrive_row;
+  logic [3:0] arrive_beat;
+  logic [3:0] arrive_beat_next;
+  logic       arrive_row_end;
+  logic       arrive_block_end;
+
+  assign arrive = unload_data_valid & !unload_hold;
+  assign arrive_row_end = arrive_beat == 4'd11;
+  assign arrive_block_end = arrive_row_end && arrive_row == 6'd63;
+
+  always_comb begin
+    if (unload_start) begin
+      arrive_beat_next = 4'd0;
+    end else if (arrive) begin
+      arrive_beat_next = arrive_row_end ? 4'd0 : arrive_beat + 4'd1;
+    end else begin
+      arrive_beat_next = arrive_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving <= 1'b0;
+      arrive_row <= 6'd0;
+      arrive_beat <= 4'd0;
+    end else begin
+      arrive_beat <= arrive_beat_next;
+      if (unload_start) begin
+        arriving <= 1'b1;
+        arrive_row <= 6'd0;
+      end else if (arrive && arrive_row_end) begin
+        arrive_row <= arrive_row + 6'd1;
+        if (arrive_row == 6'd63) begin
+          arriving <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // OUTPUT STAGE
+  logic         pop;
+  logic         load_output;
+  logic         output_last;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [255:0] skid_data;
+  logic         output_clock;
+  logic         skid_clock;
+
+  assign pop = hard_out_valid & hard_out_ready;
+  assign load_output = !hard_out_valid | pop;
+  assign unload_hold = skid_valid & arriving;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_output & (skid_valid | arrive)),
+    .test_enable (test_enable),
+    .gated_clk   (output_clock)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (arrive & !load_output),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    hard_out_data <= skid_valid ? skid_data : unload_data;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= unload_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hard_out_valid <= 1'b0;
+      output_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+    end else begin
+      if (load_output) begin
+        hard_out_valid <= skid_valid | arrive;
+        output_last <= skid_valid ? skid_last : arrive & arrive_block_end;
+      end
+      if (arrive && !load_output) begin
+        skid_valid <= 1'b1;
+        skid_last <= arrive_block_end;
+      end else if (load_output) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ROW SYNDROME
+  // Check l of layer k of a row collects the decision at position
+  // (l + ROW_SHIFT[k][c]) % 64 of every segment c. The shifts are constants,
+  // so each slot picks one of twelve fixed rotations by the beat's one-hot
+  // index, and the four slots of a beat are added before the row parity.
+  logic [11:0]           beat_select;      // one-hot beat of the next arrival
+  logic [2:0][3:0][63:0] rotated;
+  logic [2:0][63:0]      beat_parity_next;
+  logic [2:0][63:0]      beat_parity;
+  logic                  beat_valid;
+  logic                  beat_row_start;
+  logic                  beat_row_end;
+  logic                  beat_block_end;
+  logic [2:0][63:0]      parity;
+  logic                  parity_row_end;
+  logic                  parity_block_end;
+  logic                  beat_clock;
+  logic                  syndrome_done;
+  logic                  last_accepted;
+
+  function automatic logic [63:0] rotate_right(input logic [63:0] value, input int amount);
+    rotate_right = (value >> amount) | (value << (64 - amount));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    beat_select <= 12'd1 << arrive_beat_next;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        rotated[k][i] = 64'd0;
+        for (int j = 0; j < 12; j++) begin
+          rotated[k][i] = rotated[k][i] | ({64{beat_select[j]}} & rotate_right(unload_data[64 * i +: 64], int'(ROW_SHIFT[k][4 * j + i])));
+        end
+      end
+      beat_parity_next[k] = rotated[k][0] ^ rotated[k][1] ^ rotated[k][2] ^ rotated[k][3];
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (arrive),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_parity <= beat_parity_next;
+    beat_row_start <= arrive_beat == 4'd0;
+    beat_row_end <= arrive_row_end;
+    beat_block_end <= arrive_block_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      parity_row_end <= 1'b0;
+      parity_block_end <= 1'b0;
+    end else begin
+      beat_valid <= arrive;
+      parity_row_end <= beat_valid & beat_row_end;
+      parity_block_end <= beat_valid & beat_block_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      for (int k = 0; k < 3; k++) begin
+        parity[k] <= (beat_row_start ? 64'd0 : parity[k]) ^ beat_parity[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_ok <= 1'b1;
+      syndrome_done <= 1'b0;
+    end else if (unload_start) begin
+      rows_ok <= 1'b1;
+      syndrome_done <= 1'b0;
+    end else if (parity_row_end) begin
+      rows_ok <= rows_ok & ~|parity;
+      syndrome_done <= parity_block_end;
+    end
+  end
+
+  // BLOCK DONE
+  // Raised once the last beat has been taken and the last row has been checked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_accepted <= 1'b0;
+      block_done <= 1'b0;
+    end else begin
+      block_done <= !block_done & (last_accepted | (pop & output_last)) & syndrome_done;
+      if (unload_start || block_done) begin
+        last_accepted <= 1'b0;
+      end else if (pop && output_last) begin
+        last_accepted <= 1'b1;
+      end
+    end
+  end
+
+endmodule

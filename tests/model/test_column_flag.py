@@ -1,0 +1,33 @@
+import numpy as np
+
+import decoder
+
+
+def random_priors(count, seed, spread):
+    rng = np.random.default_rng(seed)
+    return np.clip(np.rint(rng.normal(6, spread, size=(count, decoder.ROWS))), -15, 14).astype(int)
+
+
+# Seen to fail: dropping the sign-change term from the flag fails the first test, dropping the parity term
+# fails both.
+def test_flag_means_column_checks_hold():
+    prior = random_priors(20000, 5, 7)
+    _, hard, check_ok, _ = decoder.column_pass(prior)
+    satisfied = ~decoder.column_syndrome(hard).any(axis=-1)
+    assert check_ok.any() and not check_ok.all()
+    assert not (check_ok & ~satisfied).any()
+
+
+def test_flag_of_simple_codewords():
+    prior = np.full(decoder.ROWS, 14)
+    assert decoder.column_pass(prior)[2]
+    # one weak error is corrected in the first iteration and the second sees no change
+    prior[9] = -1
+    _, hard, check_ok, _ = decoder.column_pass(prior)
+    assert check_ok and not hard.any()
+    # a strong error that survives leaves three checks of odd parity
+    prior[9] = -15
+    prior[[0, 20, 40]] = -15
+    _, hard, check_ok, _ = decoder.column_pass(prior)
+    assert decoder.column_syndrome(hard).any()
+    assert not check_ok
