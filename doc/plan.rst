@@ -466,3 +466,161 @@ expects.
   configuration that it sampled, and its done status is taken by the fabric side once the reset has ended. When
   the fabric reset ends, the register file sends its reset configuration to the core.
 - The pass-through bus has no reset. Its two stages follow the inputs through either reset.
+
+Partition port budgets
+----------------------
+
+The partition is hardened on its own, so every port gets an external delay that the partition and the top each
+close alone. Every link port (``ctl_``, ``status_``, ``fetch_``, ``prior_``, ``result_``) is registered inside
+the partition, and the crossbar registers its side of every link, so a link path is one flop, one wire and one
+flop in either direction. We size the two sides at the slow corner as follows.
+
+- Top side: the clock-to-output of an LVT flop is about 70 ps. The wire runs across the 30 um crossbar band (or
+  the south band), at most 12 um along a channel, and up to half the partition's width along its edge, about
+  105 um in all. With one repeater that takes about 60 ps. The partition's insertion delay is given to the top as
+  the latency of its clock pin, so about 30 ps of skew remains. With the 5% derate the top needs about 170 ps.
+- Partition side: up to about 60 um of wire from the edge to the port register and a setup time of about 20 ps,
+  together about 90 ps.
+
+Of the 1,078 ps that the setup uncertainty leaves, the two sides need about 260 ps. We give each side half of the
+cycle, so the top keeps about 385 ps of margin and the partition about 430 ps, which also covers the buffer tree of
+the synchronized reset and the lane fan-out of ``ctl_llr_table``. The budgets count from the mean clock arrival at
+the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - external delay, setup
+     - external delay, hold
+   * - ``core_rst_n``, ``ctl_``, ``prior_`` (in) and ``status_``, ``fetch_``, ``result_`` (out)
+     - both
+     - 555 ps
+     - 0 ps
+   * - ``scan_en``, ``scan_in`` (in) and ``scan_out`` (out)
+     - ``func``
+     - 555 ps
+     - 0 ps
+   * - ``scan_en``, ``scan_in`` (in) and ``scan_out`` (out)
+     - ``shift``
+     - 4,000 ps
+     - 0 ps
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, as at the top's own ports.
+
+
+Code tables
+-----------
+
+The tables below were printed by ``model/code_search.py`` (seed 20240611), which also writes them into
+``rtl/ldpc_code_pkg.sv``. The search fills the row table column by column so that every difference between two
+layers' shifts is used once, which rules out four-cycles. It draws the column base at random with three entries in
+every column and eight in every row, and finds its shifts by a depth-first search under the same rule. The script
+then proves both matrices free of four-cycles on the base matrix and again on the expanded binary matrix. ``python3
+model/code_search.py --check`` repeats the search and fails if the committed package differs.
+
+Row shifts
+~~~~~~~~~~
+
+Entry ``+i`` of the line for layer ``k`` and segments ``c`` to ``c + 15`` is ``SR[k][c + i]``.
+
+=  =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===
+k      c  +0  +1  +2  +3  +4  +5  +6  +7  +8  +9  +10  +11  +12  +13  +14  +15
+=  =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===
+0   0-15  30  63  61  17  49  33  12  59  50   1   26   25   10   37   22   29
+1   0-15  12  18  53  58  50   1  48  43  20  50   50   38    3   41   20   17
+2   0-15  32  37  15   7   9  59  32  53  18  13   54   35   59   15   56   56
+0  16-31  18  34  11  35   4  24   6  27  34  55   21    0   63   55    6    6
+1  16-31  63  55  27  60  32  18  32  27  48  38   27   18   32   50   14   37
+2  16-31  59   3  48  11  34  46  63  62  33  20   36    7   35   37   25   20
+0  32-47  11  24  35  32  59  35  41  41  48  55   10   21    7   49   50   38
+1  32-47  13  33   8  44  33  21  51  52  19  62   39   41   37   29   39   43
+2  32-47  56  21  24  37   3  26  57   2  43  38   61   19    3   24    7   24
+=  =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===
+
+Column shifts
+~~~~~~~~~~~~~
+
+Entry ``(u, j)`` is ``SC[u][j]``, and a dot marks a base column without an entry.
+
+=  =  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==
+u  0  1  2  3  4  5  6  7  8  9  10  11  12  13  14  15
+=  =  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==
+0  2  2  1  1  .  .  2  .  .  2   .   1   .   .   .   3
+1  3  .  3  1  1  .  .  .  .  .   .   .   1   2   0   2
+2  2  .  .  .  1  .  0  .  0  1   3   2   .   .   1   .
+3  .  3  .  .  1  1  .  0  3  .   .   .   .   1   2   3
+4  .  3  .  1  .  2  1  3  .  0   1   .   0   .   .   .
+5  .  .  3  .  .  1  .  1  2  .   2   2   0   3   .   .
+=  =  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==
+
+Rank and rate
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - checks
+     - GF(2) rank
+     - dimension
+     - rate
+   * - row
+     - 192
+     - 190
+     - 2,882
+     - 0.9382
+   * - column
+     - 24
+     - 24
+     - 40
+     - 0.6250
+   * - product
+     -
+     -
+     -
+     - 115,280 of 196,608 bits, 0.5863
+
+The row code loses two ranks because the checks of each layer add up to the all-ones word.
+
+Column schedule
+~~~~~~~~~~~~~~~
+
+The search tries random check orders and improves them by swaps until the group spacing reaches its least value.
+The order is::
+
+  COLUMN_ORDER = 22 1 21 7 18 4 19 5 6 16 17 9 11 10 12 15 2 0 13 14 8 23 3 20
+
+With this order no check waits for a write, so every slot starts eight cycles after the one before
+(``COLUMN_SLOT_START[n] = 8n``, 0 stalls per group), and a group's last write comes 395 cycles after its first read.
+The last slot's eight edges are all final writes, so their re-fetches occupy cycles 382 to 389 of the group, and the
+next group's first slot fetches from 4 cycles before its first read. The group spacing is therefore
+``COLUMN_GROUP_SPACING = 394``. The check store is reused legally at this spacing, because group ``n + 1`` starts a
+check 183 cycles after group ``n`` has finished that check's second-iteration slot. A column pass takes
+``11 x 394 + 396 = 4,730`` cycles from its first read to its last write.
+
+Block cycles
+~~~~~~~~~~~~
+
+``model/schedule.py`` counts a block from the tables above. It assumes the first fetch request 2 cycles after
+``ctl_start``, a result 1 cycle after its posterior write, ``status_done`` 1 cycle after the last result, the next
+``ctl_start`` ``TURNAROUND`` cycles after ``status_done``, and the first hard-output beat ``TURNAROUND + 2`` cycles
+after the last pass's ``status_done``. A row pass then takes 5,392 cycles from ``ctl_start`` to ``status_done`` and
+a column pass 4,738.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROUNDS``
+     - ``block_cycles``
+   * - 1
+     - 12,481
+   * - 2
+     - 22,641
+   * - 3
+     - 32,801
+   * - 4
+     - 42,961
+
+The four-round figure leaves 3,039 cycles (6.6%) below the limit of 46,000.
