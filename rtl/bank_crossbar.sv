@@ -40,11 +40,9 @@ module bank_crossbar (
   input  logic [11:0][255:0] extrinsic_read_data
 );
 
-  // A request has one slot per partition and moves through the request
-  // register (stage 1), the array address registers (stage 2), the array read
-  // (stage 3) and the prior registers (stage 4). The unload uses the same slots
-  // for segments 4j to 4j + 3 of a row, and every stage holds while the
-  // hard-output port is stalled. Extrinsic macro n = 3g + b is bank b of group g.
+  // Extrinsic macro n = 3g + b is bank b of group g. A request has one slot
+  // per partition. The unload uses the slots for segments 4j to 4j + 3 of a
+  // row, and its stages hold while the hard-output port is stalled.
 
   // STAGE 1: REQUEST REGISTERS
   logic [3:0][5:0] request_row;
@@ -233,9 +231,11 @@ module bank_crossbar (
     end
   end
 
+  localparam int DEPTH = 8;
+
   // Lowest set bit of a word
-  function automatic logic [7:0] lowest(input logic [7:0] value);
-    lowest = value & (~value + 8'd1);
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] value);
+    lowest = value & (~value + DEPTH'(1));
   endfunction
 
   logic [3:0]      buffer_empty;
@@ -243,19 +243,19 @@ module bank_crossbar (
   logic [3:0][7:0] retire_address;
 
   for (genvar g = 0; g < 4; g++) begin : gen_buffer
-    logic [7:0]   held;
-    logic [7:0]   allocate;
-    logic [7:0]   candidate;
-    logic [7:0]   retire;
-    logic [2:0]   busy_bank;
-    logic [2:0]   entry_bank [8];     // one-hot
-    logic [7:0]   entry_address [8];
-    logic [255:0] entry_data [8];
+    logic [DEPTH-1:0] held;
+    logic [DEPTH-1:0] allocate;
+    logic [DEPTH-1:0] candidate;
+    logic [DEPTH-1:0] retire;
+    logic [2:0]       busy_bank;
+    logic [2:0]       entry_bank [DEPTH];     // one-hot
+    logic [7:0]       entry_address [DEPTH];
+    logic [255:0]     entry_data [DEPTH];
 
     assign busy_bank = extrinsic_read[3 * g +: 3] & {3{!unload_hold}};
     assign allocate = lowest(~held);
 
-    for (genvar e = 0; e < 8; e++) begin : gen_entry
+    for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
       logic         entry_clock;
       logic [2:0]   bank;
       logic [7:0]   address;
@@ -286,7 +286,7 @@ module bank_crossbar (
       retire_bank[g] = 3'd0;
       retire_address[g] = 8'd0;
       extrinsic_write_data[g] = 256'd0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < DEPTH; e++) begin
         retire_bank[g] = retire_bank[g] | ({3{retire[e]}} & entry_bank[e]);
         retire_address[g] = retire_address[g] | ({8{retire[e]}} & entry_address[e]);
         extrinsic_write_data[g] = extrinsic_write_data[g] | ({256{retire[e]}} & entry_data[e]);
@@ -295,13 +295,28 @@ module bank_crossbar (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        held <= 8'd0;
+        held <= '0;
       end else begin
-        held <= (held & ~retire) | (allocate & {8{push[g]}});
+        held <= (held & ~retire) | (allocate & {DEPTH{push[g]}});
       end
     end
 
-    assign buffer_empty[g] = held == 8'd0;
+    assign buffer_empty[g] = held == '0;
+
+    // The four partitions' results of one cycle go to four different groups,
+    // and a full buffer is never offered another word
+    logic [3:0] group_results;
+
+    for (genvar p = 0; p < 4; p++) begin : gen_result_hit
+      assign group_results[p] = result_valid[p] & result_group_hit[p][g];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((group_results & (group_results - 4'd1)) == 4'd0);
+        assert (!(push[g] && held == '1));
+      end
+    end
   end
 
   assign buffers_empty = &buffer_empty;
@@ -321,10 +336,10 @@ module bank_crossbar (
   end
 
   // STAGE 3: ARRAY READ
-  // The words are selected straight from the macro outputs, one select level
-  // for the bank of a group and one for the slot, which leaves most of the
-  // cycle after the macro's clock-to-output. A macro output holds its word
-  // until the next read, so a held unload keeps its data.
+  // The words are selected straight from the macro outputs, with no read
+  // register, to save 2,560 flops. The select is two AND-OR levels after the
+  // clock-to-output. A held unload relies on the macro output keeping its
+  // word until the next read.
   logic [3:0]       slot_fetch_3;
   logic [3:0][11:0] slot_soft_select;   // one-hot macro and half
   logic [3:0][3:0]  slot_group_3;
@@ -395,8 +410,10 @@ module bank_crossbar (
 
     always_comb begin
       soft_word = 128'd0;
-      for (int h = 0; h < 12; h++) begin
-        soft_word = soft_word | ({128{slot_soft_select[p][h]}} & channel_read_data[h / 2][128 * (h % 2) +: 128]);
+      for (int m = 0; m < 6; m++) begin
+        soft_word = soft_word
+                  | ({128{slot_soft_select[p][2 * m]}} & channel_read_data[m][127:0])
+                  | ({128{slot_soft_select[p][2 * m + 1]}} & channel_read_data[m][255:128]);
       end
       extrinsic_word = 256'd0;
       for (int g = 0; g < 4; g++) begin

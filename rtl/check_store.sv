@@ -16,9 +16,8 @@ module check_store (
   input  logic [4:0]   state_check,
 
   // LANES
-  output logic         plane_shift,
   output logic [1:0]   old_offset,
-  output logic [47:0]  write_select,
+  output logic [17:0]  write_select,
   output logic [191:0] lane_read,
   input  logic [191:0] lane_write,
 
@@ -32,8 +31,10 @@ module check_store (
 );
 
   // A column group keeps the 16-bit state of check c at bits 16c to 16c + 15 of a 384-bit lane
-  // space, bit x in plane x % 3 at address x / 3. The state of one check then takes six
-  // consecutive addresses of all three planes, starting at the first bit's plane x % 3 = c % 3.
+  // space, bit x in plane x % 3 at address x / 3. A check then covers six consecutive addresses,
+  // starting in plane c % 3, five of them in each plane and a sixth in plane c % 3. Plane p takes
+  // state bits 5p to 5p + 4 in its five addresses and bit 15 in its sixth, so a lane chooses
+  // among six bits a plane whatever the check.
   function automatic logic [6:0] state_base(input logic [4:0] check);
     return 7'((16 * int'(check)) / 3);
   endfunction
@@ -42,22 +43,25 @@ module check_store (
     return 2'((16 * int'(check)) % 3);
   endfunction
 
-  // Bit 3i + plane - offset of the state goes to plane `plane` in write cycle i
-  function automatic logic [47:0] state_select(input logic [2:0] cycle, input logic [1:0] offset);
-    logic [47:0] select;
-    int          position;
+  // One-hot bit choice of each plane in write cycle `cycle`, six bits a plane
+  function automatic logic [17:0] state_select(input logic [2:0] cycle, input logic [1:0] offset);
+    logic [17:0] select;
+    int          slot;
     select = '0;
     for (int plane = 0; plane < 3; plane++) begin
-      position = 3 * int'(cycle) + plane - int'(offset);
-      if (position >= 0 && position < 16) begin
-        select[16*plane + position] = 1'b1;
+      slot = int'(cycle) - ((plane < int'(offset)) ? 1 : 0);
+      if (slot >= 0 && slot < 5) begin
+        select[6*plane + slot] = 1'b1;
+      end
+      if (slot == 5 && plane == int'(offset)) begin
+        select[6*plane + 5] = 1'b1;
       end
     end
     return select;
   endfunction
 
-  function automatic logic [2:0] state_planes(input logic [47:0] select);
-    return {|select[47:32], |select[31:16], |select[15:0]};
+  function automatic logic [2:0] state_planes(input logic [17:0] select);
+    return {|select[17:12], |select[11:6], |select[5:0]};
   endfunction
 
   logic       prefetch_active;
@@ -73,9 +77,7 @@ module check_store (
     if (!reset_n) begin
       prefetch_active   <= 1'b0;
       plane_read_enable <= 3'b000;
-      plane_shift       <= 1'b0;
     end else begin
-      plane_shift <= |plane_read_enable;
       if (prefetch_request) begin
         prefetch_active   <= 1'b1;
         plane_read_enable <= 3'b111;

@@ -10,42 +10,50 @@ module cyclic_shifter #(
   output logic [64*WIDTH-1:0] word_out
 );
 
-  logic [64*WIDTH-1:0] coarse [4];
+  logic [7:0]          coarse_select;
+  logic [64*WIDTH-1:0] coarse;
   logic [64*WIDTH-1:0] coarse_q;
-  logic [2:0]          fine_q;
-  logic [64*WIDTH-1:0] fine [4];
+  logic [7:0]          fine_select;
+  logic [64*WIDTH-1:0] fine;
   logic [64*WIDTH-1:0] rotated_q;
 
-  // COARSE STAGE, ROTATE BY 32, 16 AND 8 LANES
-  assign coarse[0] = word_in;
-
-  for (genvar level = 0; level < 3; level++) begin : g_coarse
-    localparam int STEP = 32 >> level;
-    assign coarse[level+1] = amount[5-level] ? {coarse[level][STEP*WIDTH-1:0], coarse[level][64*WIDTH-1:STEP*WIDTH]}
-                                             : coarse[level];
+  // COARSE STAGE, STEPS OF EIGHT LANES
+  always_comb begin
+    for (int step = 0; step < 8; step++) begin
+      coarse_select[step] = amount[5:3] == 3'(step);
+    end
+    for (int lane = 0; lane < 64; lane++) begin
+      coarse[lane*WIDTH +: WIDTH] = '0;
+      for (int step = 0; step < 8; step++) begin
+        coarse[lane*WIDTH +: WIDTH] |= {WIDTH{coarse_select[step]}} & word_in[((lane + 8*step) % 64)*WIDTH +: WIDTH];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    coarse_q <= coarse[3];
-    fine_q   <= amount[2:0];
+    coarse_q <= coarse;
+    for (int step = 0; step < 8; step++) begin
+      fine_select[step] <= amount[2:0] == 3'(step);
+    end
   end
 
-  // FINE STAGE, ROTATE BY 4, 2 AND 1 LANES
-  assign fine[0] = coarse_q;
+  // FINE STAGE
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      fine[lane*WIDTH +: WIDTH] = '0;
+      for (int step = 0; step < 8; step++) begin
+        fine[lane*WIDTH +: WIDTH] |= {WIDTH{fine_select[step]}} & coarse_q[((lane + step) % 64)*WIDTH +: WIDTH];
+      end
+    end
+  end
 
-  for (genvar level = 0; level < 3; level++) begin : g_fine
-    localparam int STEP = 4 >> level;
-    assign fine[level+1] = fine_q[2-level] ? {fine[level][STEP*WIDTH-1:0], fine[level][64*WIDTH-1:STEP*WIDTH]}
-                                           : fine[level];
+  assign rotated = fine;
+
+  always_ff @(posedge clk) begin
+    rotated_q <= fine;
   end
 
   // Column passes use neither stage
-  assign rotated = bypass ? word_in : fine[3];
-
-  always_ff @(posedge clk) begin
-    rotated_q <= rotated;
-  end
-
   assign word_out = bypass ? word_in : rotated_q;
 
 endmodule

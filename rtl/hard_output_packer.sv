@@ -22,10 +22,8 @@ module hard_output_packer
   input  logic         hard_out_ready
 );
 
-  // Beat j of row r carries segments 4j to 4j + 3, read as four slots of the
-  // crossbar. Beats leave the crossbar in order into a two-entry output stage
-  // (output register and skid register). While the skid register is full the
-  // crossbar is held, so no beat is ever dropped.
+  // Beat j of row r carries segments 4j to 4j + 3, read as the four slots of
+  // one crossbar request.
 
   // READ REQUESTS
   logic issuing;
@@ -99,6 +97,9 @@ module hard_output_packer
   end
 
   // OUTPUT STAGE
+  // Output register and skid register. The crossbar is held while the skid
+  // register is full, which stops the unload without a long path from
+  // hard_out_ready.
   logic         pop;
   logic         load_output;
   logic         output_last;

@@ -1,31 +1,30 @@
 // One lane of the check-node datapath: v2c value, min-find, message update and check state.
 module ldpc_lane (
   input  logic        clk,
+  input  logic        running_clk,
+  input  logic        push_clk,
+  input  logic        queue_clk,
   input  logic        check_clk,
   input  logic        column,
 
   // READ SIDE
   input  logic [5:0]  posterior,
-  input  logic        plane_shift,
   input  logic [2:0]  plane_read,
   input  logic        old_enable,
   input  logic [5:0]  old_edge,
   input  logic [1:0]  old_layer,
-  input  logic        old_load,
   input  logic [1:0]  old_offset,
   input  logic        min_enable,
   input  logic        min_first,
   input  logic        min_last,
   input  logic [5:0]  min_edge,
-  input  logic [1:0]  min_layer,
-  input  logic [47:0] write_select,
+  input  logic [17:0] write_select,
   output logic [5:0]  q,
   output logic [2:0]  plane_write,
 
   // WRITE SIDE
   input  logic [5:0]  fifo_q,
   input  logic [5:0]  update_edge,
-  input  logic [1:0]  update_layer,
   input  logic        update_message,
   output logic [5:0]  update,
   output logic [3:0]  message_0,
@@ -46,7 +45,7 @@ module ldpc_lane (
     logic [2:0] min1;
   } check_state_t;
 
-  localparam check_state_t EMPTY = '{parity: 1'b0, index: 6'd0, min2: 3'd7, min1: 3'd7};
+  localparam check_state_t EMPTY = {1'b0, 6'd0, 3'd7, 3'd7};
 
   // 3/4 with ties rounded up
   function automatic logic [2:0] scale(input logic [2:0] minimum);
@@ -85,7 +84,16 @@ module ldpc_lane (
     return {x, y};
   endfunction
 
-  check_state_t layer_state [3];
+  // Row passes keep the layer states as a queue: state 0 is the layer last finished, state 2 the
+  // oldest, which is the old state of the layer being read and, in the last layer, layer 0. The
+  // next codeword's first layer pushes its state at the end of the cycle that forms the last
+  // segment's final messages, so the queue must not move any earlier.
+  check_state_t state_0;
+  check_state_t state_1;
+  check_state_t state_2;
+  logic [3:0]   state_2_low;
+  logic [7:0]   state_2_middle;
+  logic         state_2_top;
   check_state_t running;
   check_state_t found;
   logic [17:0]  plane_data;
@@ -99,28 +107,31 @@ module ldpc_lane (
   logic         flag_parity;
   logic         flag_parity_next;
 
-  // Column passes reuse the layer-state registers: layer 0 holds the check being written back,
-  // layer 1 and the low bits of layer 2 the old state of the current check, and bits 11:4 of
-  // layer 2 collect the signs of the check being read. The update stage then always selects layer 0.
+  // Column passes keep the check being written back in state 0, the old state of the current check
+  // in state 1 and bits 3:0 of state 2, and collect the signs of the check being read in bits 11:4
+  // of state 2. The next check's signs replace the collected ones from the fifth cycle after the
+  // last read on, one a cycle, so the 16 state bits are ordered for sign e to reach the store by
+  // write cycle e: {index[2], signs[4:0], index[1:0], signs[7:5], pair code[4:0]}.
   logic [16:0]  old_state;
+  logic [7:0]   old_sign_bits;
   logic [7:0]   collected_signs;
-  assign old_state       = {layer_state[2][3:0], layer_state[1]};
-  assign collected_signs = layer_state[2][11:4];
+  assign state_2         = {state_2_top, state_2_middle, state_2_low};
+  assign old_state       = {state_2[3:0], state_1};
+  assign old_sign_bits   = {old_state[7:5], old_state[14:10]};
+  assign collected_signs = state_2[11:4];
 
   // OLD MESSAGE
   always_comb begin
-    check_state_t layer;
     logic [5:0] pair;
     logic [2:0] old_magnitude;
     logic       old_sign;
-    layer = layer_state[old_layer];
-    pair  = decode_pair(old_state[15:11]);
+    pair = decode_pair(old_state[4:0]);
     if (column) begin
-      old_magnitude = (old_edge[2:0] == old_state[10:8]) ? pair[2:0] : pair[5:3];
-      old_sign      = old_state[16] ^ old_state[5'(old_edge[2:0])];
+      old_magnitude = (old_edge[2:0] == {old_state[15], old_state[9:8]}) ? pair[2:0] : pair[5:3];
+      old_sign      = old_state[16] ^ old_sign_bits[old_edge[2:0]];
     end else begin
-      old_magnitude = (old_edge == layer.index) ? scale(layer.min2) : scale(layer.min1);
-      old_sign      = layer.parity ^ plane_data[5'd15 + 5'(old_layer)];
+      old_magnitude = (old_edge == state_2.index) ? scale(state_2.min2) : scale(state_2.min1);
+      old_sign      = state_2.parity ^ plane_data[5'd15 + 5'(old_layer)];
     end
     old_message_next = old_enable ? {old_sign, old_magnitude} : 4'b0000;
   end
@@ -150,35 +161,47 @@ module ldpc_lane (
   end
 
   // MESSAGE UPDATE
+  // The last row layer sends R2 on instead of its posterior, which is never read again.
   always_comb begin
-    check_state_t layer;
     logic [2:0] new_magnitude;
     logic       new_sign;
     logic [5:0] operand;
-    layer         = layer_state[update_layer];
-    new_magnitude = (update_edge == layer.index) ? scale(layer.min2) : scale(layer.min1);
-    new_sign      = layer.parity ^ fifo_q[5];
+    new_magnitude = (update_edge == state_0.index) ? scale(state_0.min2) : scale(state_0.min1);
+    new_sign      = state_0.parity ^ fifo_q[5];
     operand       = new_sign ? ~{3'b000, new_magnitude} : {3'b000, new_magnitude};
     update_next   = (update_message ? 6'd0 : fifo_q) + operand + {5'b00000, new_sign};
   end
 
   // FINAL MESSAGES OF LAYERS 0 AND 1
   always_comb begin
-    check_state_t layer_0;
-    check_state_t layer_1;
-    layer_0   = layer_state[0];
-    layer_1   = layer_state[1];
-    message_0 = {layer_0.parity ^ plane_data[15], (update_edge == layer_0.index) ? scale(layer_0.min2) : scale(layer_0.min1)};
-    message_1 = {layer_1.parity ^ plane_data[16], (update_edge == layer_1.index) ? scale(layer_1.min2) : scale(layer_1.min1)};
+    logic [2:0] magnitude_0;
+    logic [2:0] magnitude_1;
+    magnitude_0 = (update_edge == state_2.index) ? scale(state_2.min2) : scale(state_2.min1);
+    magnitude_1 = (update_edge == state_1.index) ? scale(state_1.min2) : scale(state_1.min1);
+    message_0   = {state_2.parity ^ plane_data[15], magnitude_0};
+    message_1   = {state_1.parity ^ plane_data[16], magnitude_1};
   end
 
   // CHECK-STORE FIELDS
-  assign old_extract = plane_data[5'(old_offset) +: 16];
-  assign state_word  = {encode_pair(scale(layer_state[0].min1), scale(layer_state[0].min2)), layer_state[0].index[2:0], collected_signs};
+  // Plane p holds bits 5p to 5p + 4 of a check and the plane with the check's sixth address also
+  // bit 15. The planes before the check's first one start an address later.
+  always_comb begin
+    for (int plane = 0; plane < 3; plane++) begin
+      for (int slot = 0; slot < 5; slot++) begin
+        old_extract[5*plane + slot] = plane_data[3*slot + plane + ((2'(plane) < old_offset) ? 3 : 0)];
+      end
+    end
+    old_extract[15] = plane_data[5'd15 + 5'(old_offset)];
+  end
+
+  assign state_word = {state_0.index[2], collected_signs[4:0], state_0.index[1:0], collected_signs[7:5],
+                       encode_pair(scale(state_0.min1), scale(state_0.min2))};
 
   always_comb begin
     for (int plane = 0; plane < 3; plane++) begin
-      plane_write[plane] = column ? |(state_word & write_select[16*plane +: 16]) : q[5];
+      logic [5:0] choice;
+      choice             = {state_word[15], state_word[5*plane +: 5]};
+      plane_write[plane] = column ? |(choice & write_select[6*plane +: 6]) : q[5];
     end
   end
 
@@ -189,29 +212,38 @@ module ldpc_lane (
     update      <= update_next;
   end
 
+  // Check-store data shifts in every cycle. A row pass uses the word read two cycles before, a
+  // column pass takes a check's six words the cycle after the last of them has arrived.
   always_ff @(posedge clk) begin
-    if (plane_shift) begin
-      plane_data <= {plane_read, plane_data[17:3]};
-    end
+    plane_data <= {plane_read, plane_data[17:3]};
   end
 
   // CHECK STATE
-  always_ff @(posedge clk) begin
-    if (min_enable) begin
-      running <= found;
-    end
+  // The running state, the newest state and the queue have clocks of their own, gated by their
+  // load conditions, which every lane shares.
+  always_ff @(posedge running_clk) begin
+    running <= found;
+  end
+
+  always_ff @(posedge push_clk) begin
+    state_0 <= found;
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (column) begin
-      if (min_enable && min_last) begin
-        layer_state[0] <= found;
-      end
-      if (old_load) begin
-        {layer_state[2][3:0], layer_state[1]} <= {^old_extract[7:0], old_extract};
-      end
-      if (min_enable) begin
-        layer_state[2][4 + min_edge[2:0]] <= q[5];
-      end
-    end else if (min_enable && min_last) begin
-      layer_state[min_layer] <= found;
+      {state_2_low, state_1} <= {^{old_extract[14:10], old_extract[7:5]}, old_extract};
+    end else begin
+      state_1     <= state_0;
+      state_2_low <= state_1[3:0];
+      state_2_top <= state_1[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column && min_enable) begin
+      state_2_middle[min_edge[2:0]] <= q[5];
+    end else if (!column && min_enable && min_last) begin
+      state_2_middle <= state_1[11:4];
     end
   end
 

@@ -33,6 +33,11 @@ module ldpc_partition (
   logic         datapath_clk;
   logic         row_clk;
   logic         check_clk;
+  logic         running_clk;
+  logic         push_clk;
+  logic         queue_clk;
+  logic         operand_clk;
+  logic         capture_clk;
 
   logic         column;
   logic         first_pass;
@@ -62,18 +67,17 @@ module ldpc_partition (
   logic         store_state;
   logic [4:0]   store_state_check;
 
-  logic         old_load;
   logic         old_enable;
   logic [5:0]   old_edge;
   logic [1:0]   old_layer;
   logic         min_enable;
+  logic         push_enable;
+  logic         queue_enable;
   logic         min_first;
   logic         min_last;
   logic [5:0]   min_edge;
-  logic [1:0]   min_layer;
   logic         fifo_read;
   logic [5:0]   update_edge;
-  logic [1:0]   update_layer;
   logic         update_message;
   logic         flag_clear;
   logic         flag_enable;
@@ -105,9 +109,8 @@ module ldpc_partition (
   logic [255:0] message_1_word;
   logic [63:0]  lane_flags;
 
-  logic         plane_shift;
   logic [1:0]   old_offset;
-  logic [47:0]  write_select;
+  logic [17:0]  write_select;
   logic [191:0] lane_read;
   logic [191:0] lane_write;
   logic [2:0]   plane_read_enable;
@@ -140,6 +143,42 @@ module ldpc_partition (
     .enable      (column_enable),
     .test_enable (scan_en),
     .gated_clk   (check_clk)
+  );
+
+  // Registers that every lane loads under one shared condition are clocked only when they load
+  clock_gate u_running_gate (
+    .clk         (core_clk),
+    .enable      (min_enable),
+    .test_enable (scan_en),
+    .gated_clk   (running_clk)
+  );
+
+  clock_gate u_push_gate (
+    .clk         (core_clk),
+    .enable      (push_enable),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  clock_gate u_operand_gate (
+    .clk         (core_clk),
+    .enable      (operand_message | (operand_prior & prior_valid_q)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (result_capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
   );
 
   // CONTROL
@@ -185,18 +224,17 @@ module ldpc_partition (
     .store_write_address     (store_write_address),
     .store_state             (store_state),
     .store_state_check       (store_state_check),
-    .old_load                (old_load),
     .old_enable              (old_enable),
     .old_edge                (old_edge),
     .old_layer               (old_layer),
     .min_enable              (min_enable),
+    .push_enable             (push_enable),
+    .queue_enable            (queue_enable),
     .min_first               (min_first),
     .min_last                (min_last),
     .min_edge                (min_edge),
-    .min_layer               (min_layer),
     .fifo_read               (fifo_read),
     .update_edge             (update_edge),
-    .update_layer            (update_layer),
     .update_message          (update_message),
     .flag_clear              (flag_clear),
     .flag_enable             (flag_enable),
@@ -298,27 +336,26 @@ module ldpc_partition (
   for (genvar lane = 0; lane < 64; lane++) begin : g_lane
     ldpc_lane u_lane (
       .clk            (datapath_clk),
+      .running_clk    (running_clk),
+      .push_clk       (push_clk),
+      .queue_clk      (queue_clk),
       .check_clk      (check_clk),
       .column         (column),
       .posterior      (posterior_word[6*lane +: 6]),
-      .plane_shift    (plane_shift),
       .plane_read     (lane_read[3*lane +: 3]),
       .old_enable     (old_enable),
       .old_edge       (old_edge),
       .old_layer      (old_layer),
-      .old_load       (old_load),
       .old_offset     (old_offset),
       .min_enable     (min_enable),
       .min_first      (min_first),
       .min_last       (min_last),
       .min_edge       (min_edge),
-      .min_layer      (min_layer),
       .write_select   (write_select),
       .q              (q_word[6*lane +: 6]),
       .plane_write    (lane_write[3*lane +: 3]),
       .fifo_q         (fifo_word[6*lane +: 6]),
       .update_edge    (update_edge),
-      .update_layer   (update_layer),
       .update_message (update_message),
       .update         (update_word[6*lane +: 6]),
       .message_0      (message_0_lanes[4*lane +: 4]),
@@ -422,7 +459,6 @@ module ldpc_partition (
     .write_address       (store_write_address),
     .state_request       (store_state),
     .state_check         (store_state_check),
-    .plane_shift         (plane_shift),
     .old_offset          (old_offset),
     .write_select        (write_select),
     .lane_read           (lane_read),
@@ -467,8 +503,6 @@ module ldpc_partition (
   );
 
   // INVERSE SHIFT AND WRITE-BACK
-  // The fine stage output is also the result sum's input: R2 of the last row layer, or the final
-  // posterior of a column pass, where the shifter is bypassed.
   cyclic_shifter #(.WIDTH(6)) u_inverse_shifter (
     .clk      (row_clk),
     .bypass   (column),
@@ -495,17 +529,16 @@ module ldpc_partition (
 
   // RESULT
   result_pack u_result_pack (
-    .clk             (datapath_clk),
+    .operand_clk     (operand_clk),
+    .capture_clk     (capture_clk),
     .column          (column),
     .last_pass       (last_pass),
     .operand_message (operand_message),
-    .operand_prior   (operand_prior),
-    .prior_valid_q   (prior_valid_q),
     .message_0       (message_0_word),
     .message_1       (message_1_word),
     .prior_word      (prior_word),
-    .update_word     (inverse_rotated),
-    .capture         (result_capture),
+    .rotated_word    (inverse_rotated),
+    .update_word     (update_word),
     .result_data     (result_data)
   );
 

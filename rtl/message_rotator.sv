@@ -6,32 +6,39 @@ module message_rotator (
   output logic [255:0] message_out
 );
 
-  logic [255:0] coarse [4];
+  logic [7:0]   coarse_select;
+  logic [255:0] coarse;
   logic [255:0] coarse_q;
-  logic [2:0]   fine_q;
-  logic [255:0] fine [4];
+  logic [7:0]   fine_select;
 
-  // COARSE STAGE, ROTATE BY 32, 16 AND 8 LANES
-  assign coarse[0] = message_in;
-
-  for (genvar level = 0; level < 3; level++) begin : g_coarse
-    localparam int STEP = 32 >> level;
-    assign coarse[level+1] = amount[5-level] ? {coarse[level][STEP*4-1:0], coarse[level][255:STEP*4]} : coarse[level];
+  // COARSE STAGE, STEPS OF EIGHT LANES
+  always_comb begin
+    for (int step = 0; step < 8; step++) begin
+      coarse_select[step] = amount[5:3] == 3'(step);
+    end
+    for (int lane = 0; lane < 64; lane++) begin
+      coarse[lane*4 +: 4] = '0;
+      for (int step = 0; step < 8; step++) begin
+        coarse[lane*4 +: 4] |= {4{coarse_select[step]}} & message_in[((lane + 8*step) % 64)*4 +: 4];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    coarse_q <= coarse[3];
-    fine_q   <= amount[2:0];
+    coarse_q <= coarse;
+    for (int step = 0; step < 8; step++) begin
+      fine_select[step] <= amount[2:0] == 3'(step);
+    end
   end
 
-  // FINE STAGE, ROTATE BY 4, 2 AND 1 LANES
-  assign fine[0] = coarse_q;
-
-  for (genvar level = 0; level < 3; level++) begin : g_fine
-    localparam int STEP = 4 >> level;
-    assign fine[level+1] = fine_q[2-level] ? {fine[level][STEP*4-1:0], fine[level][255:STEP*4]} : fine[level];
+  // FINE STAGE
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      message_out[lane*4 +: 4] = '0;
+      for (int step = 0; step < 8; step++) begin
+        message_out[lane*4 +: 4] |= {4{fine_select[step]}} & coarse_q[((lane + step) % 64)*4 +: 4];
+      end
+    end
   end
-
-  assign message_out = fine[3];
 
 endmodule

@@ -53,18 +53,17 @@ module partition_control
   output logic [4:0] store_state_check,
 
   // LANES
-  output logic       old_load,
   output logic       old_enable,
   output logic [5:0] old_edge,
   output logic [1:0] old_layer,
   output logic       min_enable,
+  output logic       push_enable,
+  output logic       queue_enable,
   output logic       min_first,
   output logic       min_last,
   output logic [5:0] min_edge,
-  output logic [1:0] min_layer,
   output logic       fifo_read,
   output logic [5:0] update_edge,
-  output logic [1:0] update_layer,
   output logic       update_message,
   output logic       flag_clear,
   output logic       flag_enable,
@@ -78,7 +77,7 @@ module partition_control
   output logic       result_capture
 );
 
-  // Walker A runs 9 cycles ahead of the read slot r, walker B 8 cycles ahead of the write w. Stage d of
+  // The read walker runs 9 cycles ahead of the read slot r, the write walker 8 cycles ahead of the write w.
   // the read line holds the slot of cycle r - 9 + d, stage d of the write line that of w - 8 + d, and
   // stage 0 only feeds stage 1, so the table decode has a cycle of its own. A register or a
   // check-store access driven from a stage acts one cycle later.
@@ -208,27 +207,26 @@ module partition_control
     end
   end
 
+  // The datapath clocks run from the cycle after the start to the done pulse
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      busy            <= 1'b0;
-      datapath_enable <= 1'b0;
-      row_enable      <= 1'b0;
-      column_enable   <= 1'b0;
+      busy          <= 1'b0;
+      row_enable    <= 1'b0;
+      column_enable <= 1'b0;
     end else if (start_q) begin
-      busy            <= 1'b1;
-      datapath_enable <= 1'b1;
-      row_enable      <= !column_q;
-      column_enable   <= column_q;
+      busy          <= 1'b1;
+      row_enable    <= !column_q;
+      column_enable <= column_q;
     end else if (done_next) begin
-      busy            <= 1'b0;
-      datapath_enable <= 1'b0;
-      row_enable      <= 1'b0;
-      column_enable   <= 1'b0;
+      busy          <= 1'b0;
+      row_enable    <= 1'b0;
+      column_enable <= 1'b0;
     end
   end
 
-  assign status_busy = busy;
-  assign status_done = done;
+  assign status_busy     = busy;
+  assign status_done     = done;
+  assign datapath_enable = busy;
 
   always_ff @(posedge clk) begin
     flag_clear <= start_q;
@@ -331,18 +329,28 @@ module partition_control
   end
 
   // READ SIDE
+  // A check or layer pushes its final state into the lanes' queue, which a column pass loads instead
+  // with the prefetched old state of the next check.
+  logic old_load_next;
+  logic push_next;
+  assign old_load_next = column && read_valid[READ_STAGE] && second(column, read_slot[READ_STAGE].step) &&
+                         first_edge(read_slot[READ_STAGE].edge_index);
+  assign push_next     = column ? read_valid[COLUMN_MIN_STAGE] && last_edge(column, read_slot[COLUMN_MIN_STAGE].edge_index)
+                                : read_valid[ROW_MIN_STAGE] && last_edge(column, read_slot[ROW_MIN_STAGE].edge_index);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       posterior_read_enable <= 1'b0;
       select_prior          <= 1'b0;
-      old_load              <= 1'b0;
       min_enable            <= 1'b0;
+      push_enable           <= 1'b0;
+      queue_enable          <= 1'b0;
     end else begin
       posterior_read_enable <= read_valid[READ_STAGE] && !read_slot[READ_STAGE].fetch;
       select_prior          <= read_valid[PRIOR_STAGE] && read_slot[PRIOR_STAGE].fetch;
-      old_load              <= column && read_valid[READ_STAGE] && second(column, read_slot[READ_STAGE].step) &&
-                               first_edge(read_slot[READ_STAGE].edge_index);
       min_enable            <= column ? read_valid[COLUMN_MIN_STAGE] : read_valid[ROW_MIN_STAGE];
+      push_enable           <= push_next;
+      queue_enable          <= column ? old_load_next : push_next;
     end
   end
 
@@ -363,7 +371,6 @@ module partition_control
       min_edge   <= read_slot[ROW_MIN_STAGE].edge_index;
     end
     old_layer <= layer(read_slot[ROW_OLD_STAGE].step);
-    min_layer <= layer(read_slot[ROW_MIN_STAGE].step);
   end
 
   // CHECK STORE REQUESTS
@@ -381,13 +388,15 @@ module partition_control
     store_read_address = row_old_read ? read_slot[PRIOR_STAGE].address : write_slot[ROW_FIFO_STAGE].address;
   end
 
-  assign store_prefetch       = column && read_valid[PREFETCH_STAGE] && second(column, read_slot[PREFETCH_STAGE].step) &&
+  assign store_prefetch       = column && read_valid[PREFETCH_STAGE] &&
+                                second(column, read_slot[PREFETCH_STAGE].step) &&
                                 first_edge(read_slot[PREFETCH_STAGE].edge_index);
   assign store_prefetch_check = read_slot[PREFETCH_STAGE].check;
   assign store_write          = !column && read_valid[ROW_MIN_STAGE] && read_slot[ROW_MIN_STAGE].step != 6'd5;
   assign store_write_planes   = 3'(1 << layer(read_slot[ROW_MIN_STAGE].step));
   assign store_write_address  = read_slot[ROW_MIN_STAGE].address;
-  assign store_state          = column && read_valid[STATE_STAGE] && !second(column, read_slot[STATE_STAGE].step) &&
+  assign store_state          = column && read_valid[STATE_STAGE] &&
+                                !second(column, read_slot[STATE_STAGE].step) &&
                                 last_edge(column, read_slot[STATE_STAGE].edge_index);
   assign store_state_check    = read_slot[STATE_STAGE].check;
 
@@ -416,7 +425,8 @@ module partition_control
     end else begin
       fifo_read              <= column ? write_valid[COLUMN_FIFO_STAGE] : write_valid[ROW_FIFO_STAGE];
       operand_message        <= !column && write_valid[INVERSE_STAGE] && write_slot[INVERSE_STAGE].result;
-      operand_prior          <= column && write_valid[COLUMN_UPDATE_STAGE] && write_slot[COLUMN_UPDATE_STAGE].result;
+      operand_prior          <= column && write_valid[COLUMN_UPDATE_STAGE] &&
+                                write_slot[COLUMN_UPDATE_STAGE].result;
       result_capture         <= column ? capture_column : capture_row;
       posterior_write_enable <= write_valid[WRITE_STAGE] && (column || !write_slot[WRITE_STAGE].result);
       flag_enable            <= column && write_valid[WRITE_STAGE] && second(column, write_slot[WRITE_STAGE].step);
@@ -427,11 +437,11 @@ module partition_control
 
   always_ff @(posedge clk) begin
     update_edge             <= write_slot[column ? COLUMN_UPDATE_STAGE : ROW_UPDATE_STAGE].edge_index;
-    update_layer            <= column ? 2'd0 : layer(write_slot[ROW_UPDATE_STAGE].step);
     update_message          <= !column && write_slot[ROW_UPDATE_STAGE].result;
     message_amount_0        <= 6'd0 - ROW_SHIFT[0][write_slot[ROW_UPDATE_STAGE].edge_index];
     message_amount_1        <= 6'd0 - ROW_SHIFT[1][write_slot[ROW_UPDATE_STAGE].edge_index];
-    inverse_amount          <= 6'd0 - ROW_SHIFT[layer(write_slot[INVERSE_STAGE].step)][write_slot[INVERSE_STAGE].edge_index];
+    inverse_amount          <= 6'd0 - ROW_SHIFT[layer(write_slot[INVERSE_STAGE].step)]
+                                                [write_slot[INVERSE_STAGE].edge_index];
     posterior_write_address <= write_slot[WRITE_STAGE].address;
     flag_first              <= first_edge(write_slot[WRITE_STAGE].edge_index);
     flag_last               <= last_edge(column, write_slot[WRITE_STAGE].edge_index);
@@ -452,14 +462,18 @@ module partition_control
   // been checked, which is the cycle before done.
   logic row_end;
   logic column_end;
-  assign row_end    = write_valid[ROW_CAPTURE_STAGE + 2] && write_slot[ROW_CAPTURE_STAGE + 2].number == 4'd15 &&
-                      write_slot[ROW_CAPTURE_STAGE + 2].step == 6'd5 && write_slot[ROW_CAPTURE_STAGE + 2].edge_index == 6'd47;
-  assign column_end = write_valid[COLUMN_CAPTURE_STAGE + 2] && write_slot[COLUMN_CAPTURE_STAGE + 2].number == 4'd11 &&
-                      write_slot[COLUMN_CAPTURE_STAGE + 2].step == 6'd47 && write_slot[COLUMN_CAPTURE_STAGE + 2].edge_index == 6'd7;
+  localparam int ROW_END_STAGE    = ROW_CAPTURE_STAGE + 2;
+  localparam int COLUMN_END_STAGE = COLUMN_CAPTURE_STAGE + 2;
+  assign row_end    = write_valid[ROW_END_STAGE] && write_slot[ROW_END_STAGE].number == 4'd15 &&
+                      write_slot[ROW_END_STAGE].step == 6'd5 && write_slot[ROW_END_STAGE].edge_index == 6'd47;
+  assign column_end = write_valid[COLUMN_END_STAGE] && write_slot[COLUMN_END_STAGE].number == 4'd11 &&
+                      write_slot[COLUMN_END_STAGE].step == 6'd47 && write_slot[COLUMN_END_STAGE].edge_index == 6'd7;
   assign done_next  = column ? column_end : row_end;
 
   always_ff @(posedge clk) begin
-    if (done_next) begin
+    if (!reset_n) begin
+      status_check_ok <= 1'b0;
+    end else if (done_next) begin
       status_check_ok <= column && lanes_check_ok;
     end
   end

@@ -1,16 +1,15 @@
 // Result word: row extrinsics from the three final messages, column extrinsics or hard decisions.
 module result_pack (
-  input  logic         clk,
+  input  logic         operand_clk,
+  input  logic         capture_clk,
   input  logic         column,
   input  logic         last_pass,
   input  logic         operand_message,
-  input  logic         operand_prior,
-  input  logic         prior_valid_q,
   input  logic [255:0] message_0,
   input  logic [255:0] message_1,
   input  logic [319:0] prior_word,
+  input  logic [383:0] rotated_word,
   input  logic [383:0] update_word,
-  input  logic         capture,
   output logic [255:0] result_data
 );
 
@@ -34,35 +33,35 @@ module result_pack (
 
   // OPERAND
   // A row pass holds R0 + R1 in bit order, a column pass the complement of the re-fetched prior.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     for (int position = 0; position < 64; position++) begin
+      logic [4:0] message_sum;
+      message_sum = signed_message(message_0[4*position +: 4]) + signed_message(message_1[4*position +: 4]);
       if (operand_message) begin
-        operand[5*position +: 5] <= signed_message(message_0[4*position +: 4]) + signed_message(message_1[4*position +: 4]);
-      end else if (operand_prior && prior_valid_q) begin
+        operand[5*position +: 5] <= message_sum;
+      end else begin
         operand[5*position +: 5] <= ~prior_word[5*position +: 5];
       end
     end
   end
 
   // EXTRINSIC
-  // The update word carries R2 of the last row layer or the final posterior of a column pass, so
-  // one sum serves both: R0 + R1 + R2, or P + ~prior + 1.
+  // The last row layer's R2 arrives in bit order from the inverse shifter, a column pass's final
+  // posterior straight from the lanes, so one sum serves both: R0 + R1 + R2, or P + ~prior + 1.
   always_comb begin
     for (int position = 0; position < 64; position++) begin
       logic [6:0] held;
-      logic [6:0] update;
-      held   = {{2{operand[5*position + 4]}}, operand[5*position +: 5]};
-      update = {update_word[6*position + 5], update_word[6*position +: 6]};
-      extrinsic[4*position +: 4] = saturate(held + update + {6'd0, column});
+      logic [5:0] word;
+      held = {{2{operand[5*position + 4]}}, operand[5*position +: 5]};
+      word = column ? update_word[6*position +: 6] : rotated_word[6*position +: 6];
+      extrinsic[4*position +: 4] = saturate(held + {word[5], word} + {6'd0, column});
       hard[position]             = update_word[6*position + 5];
     end
   end
 
   // RESULT REGISTER
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      result_data <= last_pass ? {192'd0, hard} : extrinsic;
-    end
+  always_ff @(posedge capture_clk) begin
+    result_data <= last_pass ? {192'd0, hard} : extrinsic;
   end
 
 endmodule
