@@ -198,23 +198,23 @@ to its last accepted hard-output beat, with a source that offers a beat every cy
    :header-rows: 1
 
    * - phase
-     - planned cycles
+     - cycles (reference model)
    * - load, 1,536 beats
      - 1,536
    * - row pass, ``16 x 333`` plus the last write-back tail
      - 5,384
-   * - column pass, 12 groups with check-order stalls and 11 serialized boundaries
-     - about 5,000
+   * - column pass, 12 groups spaced 394 cycles apart, no check-order stall
+     - 4,730
    * - four rounds
-     - about 41,536
+     - 40,456
    * - turnarounds, 8 x 16
      - 128
    * - pass fill and drain, load and unload pipelines
-     - about 60
+     - 109
    * - unload, 768 beats
      - 768
    * - total
-     - about 44,030 (limit 46,000)
+     - 42,997 (limit 46,000)
 
 The measured figures are in the section Code tables and in the run records.
 
@@ -603,11 +603,12 @@ check 183 cycles after group ``n`` has finished that check's second-iteration sl
 Block cycles
 ~~~~~~~~~~~~
 
-``model/schedule.py`` counts a block from the tables above. It assumes the first fetch request 2 cycles after
-``ctl_start``, a result 1 cycle after its posterior write, ``status_done`` 1 cycle after the last result, the next
-``ctl_start`` ``TURNAROUND`` cycles after ``status_done``, and the first hard-output beat ``TURNAROUND + 2`` cycles
-after the last pass's ``status_done``. A row pass then takes 5,392 cycles from ``ctl_start`` to ``status_done`` and
-a column pass 4,738.
+``model/schedule.py`` counts a block from the tables above and the partition's pipeline: the first fetch request
+7 cycles after ``ctl_start``, a row result in the cycle of its posterior write and a column result one cycle after
+it (it waits for the re-fetched prior), ``status_done`` 1 cycle after the last result, the next ``ctl_start``
+``TURNAROUND`` cycles after ``status_done``, and the first hard-output beat ``TURNAROUND + 2`` cycles after the last
+pass's ``status_done``. A row pass then takes 5,396 cycles from ``ctl_start`` to ``status_done`` and a column pass
+4,743.
 
 .. list-table::
    :header-rows: 1
@@ -615,12 +616,13 @@ a column pass 4,738.
    * - ``ROUNDS``
      - ``block_cycles``
    * - 1
-     - 12,481
+     - 12,490
    * - 2
-     - 22,641
+     - 22,659
    * - 3
-     - 32,801
+     - 32,828
    * - 4
-     - 42,961
+     - 42,997
 
-The four-round figure leaves 3,039 cycles (6.6%) below the limit of 46,000.
+The four-round figure leaves 3,003 cycles (6.5%) below the limit of 46,000. The testbench measures the RTL within a
+few cycles of these figures (see the run records).

@@ -12,11 +12,12 @@ SEGMENTS = 48
 LAYERS = 3
 ITERATIONS = 2
 
-# Cycles from ctl_start to the first fetch request: ctl_start is registered in the partition and the request
-# leaves from a register.
-START_TO_FETCH = 2
-# Cycles from a posterior write to its word on result_ (registered port), and from the last result to done.
-WRITE_TO_RESULT = 1
+# Cycles from ctl_start to the first fetch request, as the partition's control pipeline gives them.
+START_TO_FETCH = 7
+# Cycles from a posterior write to its word on result_, and from the last result to done. A row result leaves in
+# the cycle of its write, a column result one cycle later because it waits for the re-fetched prior.
+ROW_WRITE_TO_RESULT = 0
+COLUMN_WRITE_TO_RESULT = 1
 RESULT_TO_DONE = 1
 # Cycles from the start of the unload to its first beat: extrinsic read, then the registered beat.
 UNLOAD_TO_BEAT = 2
@@ -36,7 +37,7 @@ def row_pass_events(first_read):
         last_layer = start + codeword - SEGMENTS
         first_write = last_layer + SEGMENTS - 1 + tables.ROW_LOOP
         for segment in range(SEGMENTS):
-            results.append((first_write + segment + WRITE_TO_RESULT, index, segment))
+            results.append((first_write + segment + ROW_WRITE_TO_RESULT, index, segment))
     return fetches, results
 
 
@@ -55,7 +56,7 @@ def column_pass_events(first_read, spacing=None, first_fetch=None, refetch=None)
         for cycle, row in refetch:
             fetches.append((start + cycle, group, row))
             final_write = cycle + tables.WRITE_LEAD
-            results.append((start + final_write + WRITE_TO_RESULT, group, row))
+            results.append((start + final_write + COLUMN_WRITE_TO_RESULT, group, row))
     return fetches, results
 
 
