@@ -467,6 +467,50 @@ expects.
   the fabric reset ends, the register file sends its reset configuration to the core.
 - The pass-through bus has no reset. Its two stages follow the inputs through either reset.
 
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func``
+     - period in ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - port
+     - 1,111 ps (900 MHz)
+     - 10,000 ps
+     - 33 ps (3%)
+     - 8 ps
+   * - ``fabric_clk``
+     - port
+     - 2,500 ps (400 MHz)
+     - 10,000 ps
+     - 75 ps (3%)
+     - 8 ps
+
+The two clocks are asynchronous. Every path between them passes a ``synchronizer`` or is held data qualified by a
+synchronized request, and is bounded by ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period with its
+hold check removed. The raw resets are asynchronous inputs bounded the same way. In ``shift`` both clocks run at
+10 ns from their ports with ``scan_en`` held at 1, and the functional port budgets do not apply.
+
+Timing is signed off at SS 0.63 V 100 C for setup and FF for hold, with 5% on-chip variation on cells and nets. The
+SRAM models are typical only, so their instances get a 10% derate, and every figure that rests on them is an
+estimate.
+
+- One core tree at the top feeds the top's flops, the 18 SRAM clock pins and the four partitions' clock pins. The
+  SRAM clock pins hang on the register tree, not on a separate macro tree, so that they are balanced with the
+  registers around them.
+- Each partition has its own tree. Its measured insertion delay is given to the top as the latency of its clock
+  pin.
+- The fabric tree feeds the register file, the AHB-Lite slave, the crossings' fabric side and the two pass-through
+  stages at the west and east edges.
+- Clock gates (``clock_gate``, an ASAP7 ICG with its test enable on ``scan_en``) stop the lane datapath and the
+  idle crossbar and packer stages between blocks.
+
 Partition port budgets
 ----------------------
 
