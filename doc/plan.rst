@@ -399,8 +399,10 @@ Bank crossbar
   cycle ``t + 1``, the read data is registered in cycle ``t + 2``, rotated to its partition and the soft-read half
   selected in cycle ``t + 3``, and it is driven on ``prior_`` in cycle ``t + 4``. In the first row pass of a block
   the extrinsic macros are not read and ``prior_extrinsic`` is 0.
-- Results. Each group has a write buffer of 8 words. A word retires into its macro in a cycle in which no fetch
-  reads that macro. The sequencer does not start the next pass until every buffer is empty.
+- Results. Each group has a write buffer of 4 words. A word retires into its macro in a cycle in which no fetch
+  reads that macro, in any order. The sequencer does not start the next pass until every buffer is empty. The
+  schedule does not depend on the data, so ``model/write_buffer.py`` can give the exact peak of one pass: 1 word in
+  a row pass and 2 in a column pass. An assertion in the RTL fails if a buffer is ever offered a word while full.
 - A read and a write of the same word never meet: within a pass every word is fetched before its result is made,
   and a pass reads words that an earlier pass wrote only after the buffers have drained.
 

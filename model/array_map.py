@@ -11,7 +11,7 @@ def channel_place(row, pair):
 
 def extrinsic_place(row, segment):
     """(group, macro in the group, address) of the extrinsic word of segment `segment` of row `row`."""
-    return (row + segment) % 4, segment // 16, 16 * (segment % 16) + row // 4
+    return (row + segment) % 4, (segment // 16 + row) % 3, 16 * (segment % 16) + row // 4
 
 
 def collisions(place, keys):
