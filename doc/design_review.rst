@@ -25,144 +25,144 @@ is a run of the top-level testbench, named by its plusargs.
      - serious
      - Row passes form the extrinsic inside the partition from the three final messages, so each row prior is
        fetched once. Column passes re-fetch at the final write, and group boundaries are serialized and counted.
-     - COVERED_1
+     - model ``test_one_fetch_request_a_cycle`` and ``test_cycle_budget``; the assertion in ``partition_control`` in every bench run; bench ``+test=workload`` (``FIGURE block_cycles``)
    * - 2
      - An early stop after a column pass leaves no row extrinsic to form hard decisions from, since the array
        holds one extrinsic a bit.
      - serious
      - No early stop. Exactly ``ROUNDS`` rounds run and the last column pass stores hard decisions.
-     - COVERED_2
+     - bench ``+test=workload`` (four rounds) and ``+test=rounds1``, every beat against the model
    * - 3
      - With a 5-bit v2c value, prior +14 and messages +5, +5, -5 give P = 19, Q clips to 15 and the extrinsic
        comes out -4 instead of +5.
      - serious
      - Q and P are 6 bits, so no internal value saturates. The FIFO takes six bit-planes and the check store
        three. The column code became Z = 4 with a 6 x 16 base so that its state fits 384 bits a lane.
-     - COVERED_3
+     - model ``test_six_bit_q_never_saturates``, ``test_five_bit_q_flips_signs`` and ``test_review_example``; bench ``+test=workload`` (strongest priors)
    * - 4
      - LLR -7 and row extrinsic -5 give prior -12. Three column messages of +5 give P = +3 (bit 0), but a top that
        rebuilds the decision from saturated extrinsics sends bit 1.
      - serious
      - The partition sends sign(P_final) in the last column pass, and the syndrome check uses the same bits.
-     - COVERED_4
+     - model ``test_column_pass_decides_from_posterior`` and ``test_block_case``; bench ``+test=workload`` and ``+test=rounds1`` (decision case)
    * - 5
      - A one-cycle fabric reset clears the pass-through stages and loses four beats of a bus that has no ready.
      - serious
      - The pass-through stages have no reset.
-     - COVERED_5
+     - bench ``+test=fabric_reset``; every run compares ``pass_out_`` with ``pass_in_`` two edges earlier
    * - 6
      - A reset asserted between two edges leaves a synchronous-reset ready flop at 1 for the next edge, so a beat
        is accepted and dropped.
      - serious
      - ``soft_in_ready``, ``hard_out_valid``, ``ahb_hreadyout`` and ``irq`` are gated by the raw reset input.
-     - COVERED_6
+     - bench ``+test=core_reset`` and ``+test=fabric_reset`` (resets dropped between edges, beats counted on both sides)
    * - 7
      - After a core reset alone, software waits for a done interrupt of a block that was aborted.
      - minor
      - The core sends an idle status with the aborted flag when its reset ends.
-     - COVERED_7
+     - bench ``+test=core_reset`` (``ABORTED`` and the ``ABORT`` interrupt after the reset)
    * - 8
      - A fabric reset during a configuration transfer resets the held data while the core samples it.
      - minor
      - The holding registers of the crossings are not reset.
-     - COVERED_8
+     - bench ``+test=config_reset``
    * - 9
      - With the row pipeline's timing, a bit written in slot 4 or 5 of a column check can be read by the check
        three positions later before the write.
      - minor
      - The rule is stated per read with the column loop, and the model checks it read by read.
-     - COVERED_9
+     - model ``test_bad_column_order_rejected``, ``test_column_order_legal`` and ``test_read_slot_sees_only_earlier_writes``
    * - 10
      - The SRAMs' supply pins are M4 stripes, which the top's own-row grid does not reach.
      - minor
      - A macro grid on M5 and M6 over every SRAM.
-     - COVERED_10
+     - the top's power grid script; signoff ``macros`` and ``grid`` at the top have not run yet (first routed run)
    * - 11
      - Hard decisions rebuilt in the top needed about 5,000 flops of prior held across the round trip.
      - minor
      - Removed by the fix of row 4.
-     - COVERED_11
+     - as row 4
    * - 12
      - In a column pass every access of a bank group went to macro ``s / 16``, so a result could retire only in a
        cycle without a fetch. At a group boundary 26 such cycles follow each other and the 8-word write buffer
        overflows, and stalling to avoid it takes the block to 46,224 cycles.
      - serious
      - Within a group the macro is ``(s / 16 + r) % 3``, so consecutive rows of a segment lie in different macros.
-     - COVERED_12
+     - model ``test_buffers_hold_every_pass`` and ``test_single_macro_segments_overflow``; the overflow assertion in ``bank_crossbar`` in every bench run
    * - 13
      - With ``hard_out_ready`` held low, the next block loads and its first row pass overwrites hard decisions that
        have not been sent.
      - serious
      - A block's first pass starts only after the previous block's last hard-output beat has been accepted.
-     - COVERED_13
+     - bench ``+test=backpressure`` (output held off while the next block loads)
    * - 14
      - A core reset pulse of one cycle holds the status request low for 2.2 ns, less than a fabric period, so the
        aborted status can be lost and the configuration is never sent again.
      - serious
      - After its reset a sender keeps its request low for at least 12 of its cycles and then until its
        acknowledge reads 0. The acknowledge synchronizer resets to 1.
-     - COVERED_14
+     - bench ``+test=core_reset`` (one-cycle reset pulses during a status handshake)
    * - 15
      - The column check store was read as 17 bits a check (two 3-bit minima, a 3-bit index and eight signs),
        which does not fit 384 bits a lane.
      - none
      - No change. The specification now states the 16-bit layout with the pair of scaled minima coded in 5 bits.
-     - COVERED_15
+     - bench ``+test=workload`` (every column pass uses the 16-bit state)
    * - 16
      - The specification cited code tables that it did not contain, so neither the bench nor the budget could be
        checked from it.
      - serious
      - The tables, orders and slot starts printed by the search script are in the section Code tables.
-     - COVERED_16
+     - model ``test_package_matches_search``; ``model/code_search.py --check`` in CI
    * - 17
      - The budget left out about 60 cycles of pass fill and drain and of the load and unload pipelines.
      - minor
      - A budget row, and ``block_cycles`` is defined with a source that offers a beat every cycle.
-     - COVERED_17
+     - bench ``+test=workload``, measured against the model's figure
    * - 18
      - The requirement's 9-cycle update loop holds for a layer's first word only. The last word of a row layer is
        written 56 cycles after the last read.
      - minor
      - No change. The loop is read as the latency from the last read to the first write, since the posterior RAM
        has one write port and the stall depends on that latency alone.
-     - COVERED_18
+     - model ``test_cycle_budget``; bench ``+test=workload``
    * - 19
      - ``PASSED`` was defined as exact, but the column-check flag can be 0 for a block that is a codeword.
      - minor
      - ``PASSED`` is defined by the row checks and the flags, and the interface says that the flag is conservative.
-     - COVERED_19
+     - bench ``+test=registers`` (``PASSED`` and ``FAIL_COUNT`` with the heavy-noise block)
    * - 20
      - A core reset just after a block's last beat clears the pending done status.
      - minor
      - The interface states that such a block may be reported by ``ABORT`` alone.
-     - COVERED_20
+     - bench ``+test=core_reset``
    * - 21
      - The configuration of a block whose load completes during a handshake was unstated, and ``SYNCING`` could
        read 1 after the core had the new value.
      - minor
      - Both outcomes are stated in the interface.
-     - COVERED_21
+     - bench ``+test=config_reset``
    * - 22
      - ``ahb_hreadyout`` held low through a reset breaks the AHB-Lite rule for an idle bus, and the outcome of a
        transfer caught by the reset was unstated.
      - minor
      - Gated only in a data phase addressed to the block. The transfer waits and completes normally after the
        reset, since the address-phase registers have no reset.
-     - COVERED_22
+     - bench ``+test=fabric_reset``
    * - 23
      - After a fabric reset ``BUSY`` read 0 for the rest of a running block.
      - minor
      - The core answers every configuration with a status message.
-     - COVERED_23
+     - bench ``+test=fabric_reset``
    * - 24
      - After a core reset the source had to restart a block, which the hold rule of the soft-input port forbade.
      - minor
      - The interface says that the source restarts from beat 0 and that the hold rule does not apply across a
        core reset.
-     - COVERED_24
+     - bench ``+test=core_reset``
    * - 25
      - Unused register bits, a read right after a write, and the registering of the partition's clock, reset and
        scan ports were unstated.
      - minor
      - Stated in the interface and the specification.
-     - COVERED_25
+     - bench ``+test=registers``

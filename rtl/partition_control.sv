@@ -315,6 +315,14 @@ module partition_control
     end
   end
 
+  // The fetch stream carries one request a cycle, and the schedule tables must never ask for a first fetch and a
+  // re-fetch together, because the re-fetch would be lost.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(first_fetch && refetch));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!column) begin
       fetch_row     <= {read_slot[FETCH_STAGE].number, index_q};
