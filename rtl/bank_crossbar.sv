@@ -44,40 +44,6 @@ module bank_crossbar (
   // per partition. The unload uses the slots for segments 4j to 4j + 3 of a
   // row, and its stages hold while the hard-output port is stalled.
 
-  // STAGE 1: REQUEST REGISTERS
-  logic [3:0][5:0] request_row;
-  logic [3:0][5:0] request_segment;
-  logic [3:0]      request_soft;
-  logic [3:0]      request_extrinsic;
-  logic            request_unload;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_soft <= 4'd0;
-    end else begin
-      request_soft <= fetch_valid & {4{!unload_valid}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_extrinsic <= 4'd0;
-      request_unload <= 1'b0;
-    end else if (!unload_hold) begin
-      request_extrinsic <= {4{unload_valid}} | (fetch_valid & {4{!first_pass}});
-      request_unload <= unload_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!unload_hold) begin
-      for (int p = 0; p < 4; p++) begin
-        request_row[p] <= unload_valid ? unload_row : fetch_row[p];
-        request_segment[p] <= unload_valid ? {unload_beat, 2'(p)} : fetch_segment[p];
-      end
-    end
-  end
-
   // BANK MAPS
   // Pair q of row r is in channel macro (r + q) % 6 at address 4r + q / 6.
   // Segment s of row r is in group (r + s) % 4, bank (s / 16 + r) % 3, at
@@ -102,6 +68,10 @@ module bank_crossbar (
     bank_index = sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
+  logic [3:0][5:0] slot_row;
+  logic [3:0][5:0] slot_segment;
+  logic [3:0]      slot_soft;
+  logic [3:0]      slot_extrinsic;
   logic [3:0][5:0] channel_hit;
   logic [3:0][7:0] channel_slot_address;
   logic [3:0][3:0] group_hit;
@@ -110,11 +80,15 @@ module bank_crossbar (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      channel_hit[p] = channel_macro(request_row[p], request_segment[p][5:1]);
-      channel_slot_address[p] = {request_row[p], pair_block(request_segment[p][5:1])};
-      group_hit[p] = 4'b0001 << 2'(request_row[p][1:0] + request_segment[p][1:0]);
-      bank_hit[p] = 3'b001 << bank_index(request_row[p], request_segment[p][5:4]);
-      extrinsic_slot_address[p] = {request_segment[p][3:0], request_row[p][5:2]};
+      slot_row[p] = unload_valid ? unload_row : fetch_row[p];
+      slot_segment[p] = unload_valid ? {unload_beat, 2'(p)} : fetch_segment[p];
+      slot_soft[p] = fetch_valid[p] & !unload_valid;
+      slot_extrinsic[p] = unload_valid | (fetch_valid[p] & !first_pass);
+      channel_hit[p] = channel_macro(slot_row[p], slot_segment[p][5:1]);
+      channel_slot_address[p] = {slot_row[p], pair_block(slot_segment[p][5:1])};
+      group_hit[p] = 4'b0001 << 2'(slot_row[p][1:0] + slot_segment[p][1:0]);
+      bank_hit[p] = 3'b001 << bank_index(slot_row[p], slot_segment[p][5:4]);
+      extrinsic_slot_address[p] = {slot_segment[p][3:0], slot_row[p][5:2]};
     end
   end
 
@@ -131,7 +105,7 @@ module bank_crossbar (
       channel_request[m] = 1'b0;
       channel_request_address[m] = 8'd0;
       for (int p = 0; p < 4; p++) begin
-        if (request_soft[p] && channel_hit[p][m]) begin
+        if (slot_soft[p] && channel_hit[p][m]) begin
           channel_request[m] = 1'b1;
           channel_request_address[m] = channel_request_address[m] | channel_slot_address[p];
         end
@@ -141,7 +115,7 @@ module bank_crossbar (
       extrinsic_request[n] = 1'b0;
       extrinsic_request_address[n] = 8'd0;
       for (int p = 0; p < 4; p++) begin
-        if (request_extrinsic[p] && group_hit[p][n / 3] && bank_hit[p][n % 3]) begin
+        if (slot_extrinsic[p] && group_hit[p][n / 3] && bank_hit[p][n % 3]) begin
           extrinsic_request[n] = 1'b1;
           extrinsic_request_address[n] = extrinsic_request_address[n] | extrinsic_slot_address[p];
         end
@@ -149,46 +123,46 @@ module bank_crossbar (
     end
   end
 
-  // STAGE 2: ARRAY ADDRESS REGISTERS
+  // STAGE 1: REQUEST REGISTERS
   logic [5:0]       channel_read;
   logic [5:0][7:0]  channel_read_address;
   logic [11:0]      extrinsic_read;
   logic [11:0][7:0] extrinsic_read_address;
-  logic [3:0]       slot_fetch_2;
-  logic [3:0][5:0]  slot_channel_2;
-  logic [3:0]       slot_half_2;
-  logic [3:0][3:0]  slot_group_2;
-  logic             slot_unload_2;
+  logic [3:0]       slot_fetch_1;
+  logic [3:0][5:0]  slot_channel_1;
+  logic [3:0]       slot_half_1;
+  logic [3:0][3:0]  slot_group_1;
+  logic             slot_unload_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       channel_read <= 6'd0;
-      slot_fetch_2 <= 4'd0;
+      slot_fetch_1 <= 4'd0;
     end else begin
       channel_read <= channel_request;
-      slot_fetch_2 <= request_soft;
+      slot_fetch_1 <= slot_soft;
     end
   end
 
   always_ff @(posedge clk) begin
     channel_read_address <= channel_request_address;
     for (int p = 0; p < 4; p++) begin
-      slot_channel_2[p] <= channel_hit[p];
-      slot_half_2[p] <= request_segment[p][0];
+      slot_channel_1[p] <= channel_hit[p];
+      slot_half_1[p] <= slot_segment[p][0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extrinsic_read <= 12'd0;
-      slot_group_2 <= 16'd0;
-      slot_unload_2 <= 1'b0;
+      slot_group_1 <= 16'd0;
+      slot_unload_1 <= 1'b0;
     end else if (!unload_hold) begin
       extrinsic_read <= extrinsic_request;
       for (int p = 0; p < 4; p++) begin
-        slot_group_2[p] <= request_extrinsic[p] ? group_hit[p] : 4'd0;
+        slot_group_1[p] <= slot_extrinsic[p] ? group_hit[p] : 4'd0;
       end
-      slot_unload_2 <= request_unload;
+      slot_unload_1 <= unload_valid;
     end
   end
 
@@ -199,12 +173,13 @@ module bank_crossbar (
   end
 
   // RESULT WRITE BUFFERS
-  // Each group holds up to eight result words. Any held word whose bank is not
-  // read by stage 2 in this cycle may retire, lowest entry first; words of one
-  // pass are all different, so their order does not matter. Strict FIFO order
-  // would block behind a word of the bank that the fetches are using. The
-  // sequencer starts no pass before every buffer is empty, and the schedule
-  // has to keep a buffer from overflowing, since results cannot be stalled.
+  // Each group holds up to four result words. The oldest held word whose bank
+  // is not read by stage 1 in this cycle retires; words of one pass are all
+  // different, so their order does not matter. Strict FIFO order would block
+  // behind a word of the bank that the fetches are using, and lowest-entry
+  // order lets one word starve until the buffer overflows. The sequencer
+  // starts no pass before every buffer is empty, and the schedule keeps a
+  // buffer from overflowing, since results cannot be stalled.
   logic [3:0][3:0]   result_group_hit;
   logic [3:0]        push;
   logic [3:0][1:0]   push_bank;
@@ -231,7 +206,7 @@ module bank_crossbar (
     end
   end
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   // Lowest set bit of a word
   function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] value);
@@ -251,6 +226,7 @@ module bank_crossbar (
     logic [2:0]       entry_bank [DEPTH];     // one-hot
     logic [7:0]       entry_address [DEPTH];
     logic [255:0]     entry_data [DEPTH];
+    logic [DEPTH-1:0] older [DEPTH];          // entries held before this one
 
     assign busy_bank = extrinsic_read[3 * g +: 3] & {3{!unload_hold}};
     assign allocate = lowest(~held);
@@ -278,9 +254,19 @@ module bank_crossbar (
       assign entry_address[e] = address;
       assign entry_data[e] = data;
       assign candidate[e] = held[e] & ~|(bank & busy_bank);
-    end
+      assign retire[e] = candidate[e] & ~|(candidate & older[e]);
 
-    assign retire = lowest(candidate);
+      // AGE ORDER
+      // A new word is younger than every word held, and no older word can
+      // hold its place any more
+      always_ff @(posedge clk) begin
+        if (push[g] && allocate[e]) begin
+          older[e] <= held;
+        end else if (push[g]) begin
+          older[e] <= older[e] & ~allocate;
+        end
+      end
+    end
 
     always_comb begin
       retire_bank[g] = 3'd0;
@@ -335,17 +321,94 @@ module bank_crossbar (
     end
   end
 
-  // STAGE 3: ARRAY READ
-  // The words are selected straight from the macro outputs, with no read
-  // register, to save 2,560 flops. The select is two AND-OR levels after the
-  // clock-to-output. A held unload relies on the macro output keeping its
+  // STAGE 2: ARRAY READ
+  logic [5:0]      channel_fetched;
+  logic [11:0]     extrinsic_fetched;
+  logic [3:0]      slot_fetch_2;
+  logic [3:0][5:0] slot_channel_2;
+  logic [3:0]      slot_half_2;
+  logic [3:0][3:0] slot_group_2;
+  logic            slot_unload_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_fetched <= 6'd0;
+      slot_fetch_2 <= 4'd0;
+    end else begin
+      channel_fetched <= channel_read;
+      slot_fetch_2 <= slot_fetch_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_channel_2 <= slot_channel_1;
+    slot_half_2 <= slot_half_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extrinsic_fetched <= 12'd0;
+      slot_group_2 <= 16'd0;
+      slot_unload_2 <= 1'b0;
+    end else if (!unload_hold) begin
+      extrinsic_fetched <= extrinsic_read;
+      slot_group_2 <= slot_group_1;
+      slot_unload_2 <= slot_unload_1;
+    end
+  end
+
+  // STAGE 3: READ REGISTERS
+  // Channel words are registered straight from each macro. The three macros of
+  // a group are never read in one cycle, so they share one register behind a
+  // single select level. A held unload relies on the macro output keeping its
   // word until the next read.
-  logic [3:0]       slot_fetch_3;
-  logic [3:0][11:0] slot_soft_select;   // one-hot macro and half
-  logic [3:0][3:0]  slot_group_3;
-  logic             slot_unload_3;
-  logic [11:0]      bank_select;        // bank of each group read in stage 2
+  logic [5:0][255:0] channel_word;
   logic [3:0][255:0] group_word;
+  logic [3:0]        slot_fetch_3;
+  logic [3:0][11:0]  slot_soft_select;   // one-hot macro and half
+  logic [3:0][3:0]   slot_group_3;
+  logic              slot_unload_3;
+
+  for (genvar m = 0; m < 6; m++) begin : gen_channel_word
+    logic         word_clock;
+    logic [255:0] word;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (channel_fetched[m]),
+      .test_enable (test_enable),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= channel_read_data[m];
+    end
+
+    assign channel_word[m] = word;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : gen_group_word
+    logic         word_clock;
+    logic [2:0]   bank_fetched;
+    logic [255:0] word;
+
+    assign bank_fetched = extrinsic_fetched[3 * g +: 3];
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (|bank_fetched & !unload_hold),
+      .test_enable (test_enable),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= ({256{bank_fetched[0]}} & extrinsic_read_data[3 * g])
+            | ({256{bank_fetched[1]}} & extrinsic_read_data[3 * g + 1])
+            | ({256{bank_fetched[2]}} & extrinsic_read_data[3 * g + 2]);
+    end
+
+    assign group_word[g] = word;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,21 +429,11 @@ module bank_crossbar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_select <= 12'd0;
       slot_group_3 <= 16'd0;
       slot_unload_3 <= 1'b0;
     end else if (!unload_hold) begin
-      bank_select <= extrinsic_read;
       slot_group_3 <= slot_group_2;
       slot_unload_3 <= slot_unload_2;
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_word[g] = ({256{bank_select[3 * g]}} & extrinsic_read_data[3 * g])
-                    | ({256{bank_select[3 * g + 1]}} & extrinsic_read_data[3 * g + 1])
-                    | ({256{bank_select[3 * g + 2]}} & extrinsic_read_data[3 * g + 2]);
     end
   end
 
@@ -412,8 +465,8 @@ module bank_crossbar (
       soft_word = 128'd0;
       for (int m = 0; m < 6; m++) begin
         soft_word = soft_word
-                  | ({128{slot_soft_select[p][2 * m]}} & channel_read_data[m][127:0])
-                  | ({128{slot_soft_select[p][2 * m + 1]}} & channel_read_data[m][255:128]);
+                  | ({128{slot_soft_select[p][2 * m]}} & channel_word[m][127:0])
+                  | ({128{slot_soft_select[p][2 * m + 1]}} & channel_word[m][255:128]);
       end
       extrinsic_word = 256'd0;
       for (int g = 0; g < 4; g++) begin
