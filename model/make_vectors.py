@@ -102,6 +102,17 @@ def build_cases():
     data, soft = noisy_block(product, rng, 4.4, rate)
     cases["table"] = dict(data=data, soft=soft, table=OTHER_LLR_TABLE, rounds=(1, 4),
                           note="AWGN at Eb/N0 4.4 dB, LLR table {+1, -1, +5, -5}")
+
+    # flag: corrected in two rounds, but a posterior changed sign in the last iteration, so a column flag is 0
+    for _ in range(40):
+        data, soft = noisy_block(product, rng, 4.7, rate)
+        two = decoder.decode_block(soft, rounds=2)
+        if (two["hard"] == data).all() and two["row_ok"].all() and not two["column_flag"].all():
+            break
+    else:
+        raise RuntimeError("no block with a conservative column flag")
+    cases["flag"] = dict(data=data, soft=soft, table=decoder.DEFAULT_LLR_TABLE, rounds=(2,),
+                         note="AWGN at Eb/N0 4.7 dB, corrected in two rounds with a column flag of 0")
     return cases
 
 
