@@ -6,10 +6,11 @@ THREADS ?= 4
 PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: test lock model-test vectors code-tables function-top function-partition early
+.PHONY: test lock model-test vectors code-tables function-top function-partition early early-partition early-top \
+	images
 
 # CI
-test: lock model-test function-partition function-top ci-flow early floorplan-check
+test: lock model-test function-partition function-top flow-ci early
 
 lock:
 	signoff lock
@@ -32,5 +33,26 @@ function-partition:
 
 function-top:
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function/ldpc_top
+
+# EARLY SIGN-OFF
+# The partition is judged on the CI flow's placed database, the top on its synthesized netlist.
+early: early-partition early-top
+
+early-partition: flow-ci
+	signoff run signoff/ldpc_partition.toml -j $(THREADS) --early build/ci/ldpc_partition/place.odb \
+		--out build/signoff/early/ldpc_partition
+
+early-top:
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=build/ci top-synth
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --early build/ci/ldpc_top/synth.v \
+		--out build/signoff/early/ldpc_top
+
+# PICTURES
+images:
+	mkdir -p runs/images
+	IN_DB=build/ldpc_partition/detail.odb RESOLUTION=0.3 IMAGE=runs/images/ldpc_partition_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl
+	IN_DB=build/ldpc_top/detail.odb RESOLUTION=0.8 IMAGE=runs/images/ldpc_top_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl
 
 include flow/flow.mk

@@ -75,7 +75,8 @@
   "model": "model/decoder.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ldpc_partition"
   ],
   "platform": "asap7",
   "flow": {

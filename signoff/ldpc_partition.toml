@@ -1,6 +1,18 @@
 include = "signoff/ldpc_partition.limits.toml"
 design = "designs/ldpc_partition.json"
 
+[files]
+synth = "build/ldpc_partition/synth.v"
+odb = "build/ldpc_partition/detail.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_partition.shift.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
@@ -15,3 +27,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Port budgets derived in the specification, section Partition port budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -32,7 +32,9 @@ module ldpc_top_tb;
   localparam logic [31:0] ABORT = 32'h2;
 
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY_TRANSFER = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
   localparam logic [2:0] WORD = 3'd2;
 
   // VECTOR CASES
@@ -760,9 +762,9 @@ module ldpc_top_tb;
     finish_run();
   end
 
-  // Blocks back to back at the full four rounds, without backpressure: the strongest priors of the design
-  // review, then its decision case. The next block loads during the unload. The first block's LLR table is
-  // replaced while it decodes, and the block must keep the table that it sampled.
+  // Blocks back to back at the full four rounds, without backpressure: the block with the strongest priors, then
+  // the one whose decision differs from its saturated extrinsic. The next block loads during the unload. The
+  // first block's LLR table is replaced while it decodes, and the block must keep the table that it sampled.
   task automatic run_workload();
     int first;
     int second;
@@ -840,9 +842,9 @@ module ldpc_top_tb;
     check_abort("core reset during a configuration handshake", 0);
     reg_expect(ADDRESS_CONFIG, 32'hFFFFFFFF, 32'h1, "CONFIG after the core resets");
 
-    // Pulses of about one core cycle, each while the status of the one before is crossing.
-    for (int pulse = 0; pulse < 6; pulse++) begin
-      repeat (2 + 5 * pulse) @(posedge core_clk);
+    // Pulses of about one core cycle, each at a later phase of the status handshake that the one before started.
+    for (int pulse = 0; pulse < 16; pulse++) begin
+      repeat (pulse) @(posedge core_clk);
       drop_core_reset(0.3);
       raise_core_reset(1, 0.2);
     end
@@ -956,12 +958,14 @@ module ldpc_top_tb;
     if (soft_accepted_at_release != 0)
       fail($sformatf("%0d soft beats were taken before the fabric sent a configuration", soft_accepted_at_release));
 
-    for (int trial = 0; trial < 8; trial++) begin
+    // Resets of three cycles, then pulses of 1 ns that hold no fabric_clk edge.
+    for (int trial = 0; trial < 12; trial++) begin
       reg_write(ADDRESS_CONFIG, 32'h1);
       reg_write(ADDRESS_LLR_TABLE, model_table(table_case));
-      repeat (trial) @(posedge fabric_clk);
-      drop_fabric_reset(0.3 * trial + 0.1);
-      raise_fabric_reset(3, 0.6, 1'b1);
+      repeat (trial % 8) @(posedge fabric_clk);
+      drop_fabric_reset(0.3 * (trial % 4) + 0.1);
+      if (trial < 8) raise_fabric_reset(3, 0.6, 1'b1);
+      else raise_fabric_reset(0, 1.0, 1'b1);
       reg_expect(ADDRESS_CONFIG, 32'hFFFFFFFF, 32'h4, $sformatf("CONFIG after fabric reset %0d", trial));
       reg_expect(ADDRESS_LLR_TABLE, 32'hFFFFFFFF, DEFAULT_LLR_TABLE, $sformatf("LLR_TABLE after fabric reset %0d", trial));
       wait_config_synced();
@@ -1005,8 +1009,8 @@ module ldpc_top_tb;
     $display("hard-output cycles held by backpressure: %0d", hard_stalls);
   endtask
 
-  // One round on a clean, a noisy and the decision case of the design review. Configuration writes meet each
-  // other and a running block.
+  // One round on a clean block, a noisy one and the one whose decision differs from its saturated extrinsic.
+  // Configuration writes meet each other and a running block.
   task automatic run_rounds1();
     int clean;
     int noisy;
@@ -1105,6 +1109,20 @@ module ldpc_top_tb;
     ahb_drive(1'b0, IDLE, 1'b0, ADDRESS_LLR_TABLE, 32'h2222);
     ahb_edge("IDLE transfer");
     reg_expect(ADDRESS_LLR_TABLE, 32'hFFFFFFFF, 32'hABCD, "LLR_TABLE after transfers with hsel low and htrans IDLE");
+
+    // an incrementing burst with a BUSY cycle, which is ignored
+    ahb_hburst = 3'b001;
+    ahb_drive(1'b1, NONSEQ, 1'b1, ADDRESS_CONFIG, 32'h0);
+    ahb_edge("burst write of CONFIG");
+    ahb_drive(1'b1, BUSY_TRANSFER, 1'b1, ADDRESS_LLR_TABLE, 32'h2);
+    ahb_edge("BUSY transfer");
+    ahb_drive(1'b1, SEQ, 1'b1, ADDRESS_LLR_TABLE, 32'h3333);
+    ahb_edge("SEQ write of LLR_TABLE");
+    ahb_drive(1'b0, IDLE, 1'b0, ADDRESS_LLR_TABLE, 32'h5A5A);
+    ahb_edge("SEQ write of LLR_TABLE");
+    ahb_hburst = 3'b000;
+    reg_expect(ADDRESS_CONFIG, 32'hFFFFFFFF, 32'h2, "CONFIG written by a NONSEQ transfer of a burst");
+    reg_expect(ADDRESS_LLR_TABLE, 32'hFFFFFFFF, 32'h5A5A, "LLR_TABLE written by a SEQ transfer after a BUSY cycle");
 
     // a read right behind a write of the same register
     ahb_drive(1'b1, NONSEQ, 1'b1, ADDRESS_LLR_TABLE, 32'h0);

@@ -1,0 +1,76 @@
+# CLOCKS
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 33.33 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# MODE
+# Functional mode holds the scan enable low, which also releases the test enable of every clock gate.
+set_case_analysis 0 [get_ports scan_en]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CORE_CLK PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set soft_inputs [get_ports {soft_in_valid soft_in_data*}]
+set_input_delay {*}$core -max 450 $soft_inputs
+set_input_delay {*}$core -min 0 $soft_inputs
+set_output_delay {*}$core -max 450 [get_ports soft_in_ready]
+set_output_delay {*}$core -min 0 [get_ports soft_in_ready]
+set_input_delay {*}$core -max 560 [get_ports hard_out_ready]
+set_input_delay {*}$core -min 0 [get_ports hard_out_ready]
+set hard_outputs [get_ports {hard_out_valid hard_out_data*}]
+set_output_delay {*}$core -max 560 $hard_outputs
+set_output_delay {*}$core -min 0 $hard_outputs
+
+# FABRIC_CLK PORTS
+set fabric [at_mean_arrival fabric_clk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
+set_input_delay {*}$fabric -max 1100 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1100 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+set_input_delay {*}$fabric -max 1350 [get_ports pass_in_*]
+set_input_delay {*}$fabric -min 0 [get_ports pass_in_*]
+set_output_delay {*}$fabric -max 1250 [get_ports pass_out_*]
+set_output_delay {*}$fabric -min 0 [get_ports pass_out_*]
+
+# SCAN PORTS
+# The chains are not timed in functional mode, so they keep 90% of the cycle. Chains 18 and 19 hold fabric flops.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+set_input_delay {*}$core -max 111 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 111 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 250 [get_ports {scan_in[18] scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[18] scan_in[19]}]
+set_output_delay {*}$fabric -max 250 [get_ports {scan_out[18] scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[18] scan_out[19]}]
+
+# RESETS
+# The raw resets are asynchronous. Each reaches its reset synchronizer and gates the ready or valid outputs of its
+# domain, so it is bounded to the part of the cycle that the tightest output budget of the domain leaves.
+set_max_delay 550 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous assertion has no hold relation to any clock
+set_max_delay 1400 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n] ;# asynchronous assertion has no hold relation to any clock
+
+# CROSSINGS
+# Configuration and status cross by a request and acknowledge handshake with held data. Every path between the two
+# clocks is bounded to one core period, so held data has settled before its synchronized request is seen.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk] ;# the clocks are asynchronous
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk] ;# the clocks are asynchronous

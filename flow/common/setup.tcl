@@ -1,0 +1,71 @@
+source flow/common/lists.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech $::env(TECH_DIR)
+set_thread_count $::env(FLOW_THREADS)
+source $tech/stage_margins.tcl
+suppress_message STA 1212
+
+# Liberty of one corner: the standard cells first, so that the SDC's units are ps and fF
+proc read_libraries {corner} {
+  foreach lib [read_list $::tech/libs.$corner] {
+    read_liberty $lib
+  }
+}
+
+proc read_lefs {} {
+  foreach lef [read_list $::tech/lefs] {
+    read_lef $lef
+  }
+}
+
+proc set_dont_use_cells {} {
+  set_dont_use [read_list $::tech/dont_use]
+}
+
+# An SDC that names an object that does not exist stops the stage, as an error would. Seen to fail with a
+# set_false_path from a pin that does not exist appended to a copy of the partition's SDC (STA-0363).
+proc read_constraints {path} {
+  utl::teeStringBegin
+  read_sdc $path
+  set text [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $text warning]} {
+    error "$path: $warning"
+  }
+}
+
+# check_setup must find nothing but the excused items, each given as {kind pattern}. A scan input that nothing
+# drives yet is always excused, since the chains are stitched after global placement. Seen to fail with the
+# output delays removed from a copy of the partition's SDC (570 outputs missing set_output_delay).
+proc check_constraints {{excused {}}} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set text [utl::redirectStringEnd]
+  set findings {}
+  set skipped 0
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)\.$} $line -> kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set known [expr {$kind eq "unconstrained endpoints" && [string match */SI $name] && [[sta::find_pin $name] net] eq "NULL"}]
+    foreach item $excused {
+      lassign $item excused_kind pattern
+      if {$kind eq $excused_kind && [string match $pattern $name]} {
+        set known 1
+      }
+    }
+    if {$known} {
+      incr skipped
+    } else {
+      lappend findings "$kind: $name"
+    }
+  }
+  if {[llength $findings]} {
+    error "check_setup found [llength $findings] problems, the first: [lindex $findings 0]"
+  }
+  puts "check_setup: clean but for $skipped excused items"
+}

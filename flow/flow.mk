@@ -1,0 +1,170 @@
+# SETTINGS
+FLOW_THREADS ?= 6
+PLACE_EFFORT ?= full
+FLOW_BUILD ?= build
+TECH_DIR := $(FLOW_BUILD)/tech
+PART_DIR := $(FLOW_BUILD)/ldpc_partition
+TOP_DIR := $(FLOW_BUILD)/ldpc_top
+DESIGN_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+PART_RTL := $(call DESIGN_FILES,designs/ldpc_partition.json)
+TOP_RTL := $(call DESIGN_FILES,design.json)
+FLOW_COMMON := flow/common/setup.tcl flow/common/lists.tcl
+OPENROAD := openroad -exit -no_init
+export FLOW_HOME
+
+.PHONY: tech partition-synth partition-floorplan partition-pdn partition-place partition-detail partition-timing \
+	partition-views partition top-synth top-floorplan top-pdn top-place top-detail top-timing top flow flow-ci FORCE
+FORCE:
+
+# STAGE KEYS
+# A stage reruns when the key of its inputs changes: its scripts, constraints, RTL and the key of the stage before.
+# A key file is rewritten only when its content changes, so make sees content and not dates.
+define update_key
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_HOME) $(FLOW_THREADS)$(KEY_EXTRA)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# The placement effort enters the keys of the placement stages, where a quick one changes the result
+$(FLOW_BUILD)/%/place.key $(FLOW_BUILD)/%/detail.key: KEY_EXTRA = $(if $(filter full,$(PLACE_EFFORT)),, $(PLACE_EFFORT))
+
+# One tool run with its log and its run time: $(call stage,DIR,NAME,COMMAND)
+define stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "flow: $(notdir $(1)) $(2)"
+	@/usr/bin/time -f "flow: $(2) took %e s" -a -o $(1)/logs/$(2).log $(3) > $(1)/logs/$(2).log 2>&1 \
+		|| { tail -n 30 $(1)/logs/$(2).log; exit 1; }
+	@tail -n 1 $(1)/logs/$(2).log
+endef
+
+# TECHNOLOGY SET-UP
+$(TECH_DIR)/tech.key: flow/setup/make_tech.tcl flow/setup/layer_rc.tsv FORCE
+	$(update_key)
+
+$(TECH_DIR)/done: $(TECH_DIR)/tech.key
+	tclsh flow/setup/make_tech.tcl $(TECH_DIR)
+	@touch $@
+
+tech: $(TECH_DIR)/done
+
+# PARTITION
+PART_ENV := env OUT_DIR=$(PART_DIR) TECH_DIR=$(TECH_DIR) FLOW_THREADS=$(FLOW_THREADS) PLACE_EFFORT=$(PLACE_EFFORT)
+
+$(PART_DIR)/synth.key: $(TECH_DIR)/tech.key flow/partition/synth.tcl flow/common/lists.tcl \
+		$(PART_RTL) FORCE
+	$(update_key)
+
+$(PART_DIR)/synth.v: $(PART_DIR)/synth.key | $(TECH_DIR)/done
+	$(call stage,$(PART_DIR),synth,$(PART_ENV) RTL_FILES="$(PART_RTL)" yosys -c flow/partition/synth.tcl)
+
+$(PART_DIR)/floorplan.key: $(PART_DIR)/synth.key flow/partition/floorplan.tcl flow/common/scan_swap.tcl \
+		$(FLOW_COMMON) FORCE
+	$(update_key)
+
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.key | $(PART_DIR)/synth.v
+	$(call stage,$(PART_DIR),floorplan,$(PART_ENV) SYNTH_NETLIST=$(PART_DIR)/synth.v \
+		$(OPENROAD) flow/partition/floorplan.tcl)
+
+$(PART_DIR)/pdn.key: $(PART_DIR)/floorplan.key flow/partition/pdn.tcl FORCE
+	$(update_key)
+
+$(PART_DIR)/pdn.odb: $(PART_DIR)/pdn.key | $(PART_DIR)/floorplan.odb
+	$(call stage,$(PART_DIR),pdn,$(PART_ENV) IN_DB=$(PART_DIR)/floorplan.odb $(OPENROAD) flow/partition/pdn.tcl)
+
+$(PART_DIR)/place.key: $(PART_DIR)/pdn.key flow/partition/place.tcl constraints/ldpc_partition.func.sdc FORCE
+	$(update_key)
+
+$(PART_DIR)/place.odb: $(PART_DIR)/place.key | $(PART_DIR)/pdn.odb
+	$(call stage,$(PART_DIR),place,$(PART_ENV) IN_DB=$(PART_DIR)/pdn.odb $(OPENROAD) flow/partition/place.tcl)
+
+$(PART_DIR)/detail.key: $(PART_DIR)/place.key flow/partition/detail.tcl FORCE
+	$(update_key)
+
+$(PART_DIR)/detail.odb: $(PART_DIR)/detail.key | $(PART_DIR)/place.odb
+	$(call stage,$(PART_DIR),detail,$(PART_ENV) IN_DB=$(PART_DIR)/place.odb $(OPENROAD) flow/partition/detail.tcl)
+
+$(PART_DIR)/reports/%.timing.txt: $(PART_DIR)/detail.odb constraints/ldpc_partition.%.sdc flow/common/report_timing.tcl
+	$(call stage,$(PART_DIR),timing_$*,$(PART_ENV) DESIGN=ldpc_partition MODE=$* REPORT=$@ \
+		IN_DB=$(PART_DIR)/detail.odb $(OPENROAD) flow/common/report_timing.tcl)
+
+$(PART_DIR)/views.key: $(PART_DIR)/detail.key flow/partition/views.tcl FORCE
+	$(update_key)
+
+$(PART_DIR)/views/ldpc_partition.%.lib: $(PART_DIR)/views.key | $(PART_DIR)/detail.odb
+	$(call stage,$(PART_DIR),views_$*,$(PART_ENV) CORNER=$* IN_DB=$(PART_DIR)/detail.odb \
+		$(OPENROAD) flow/partition/views.tcl)
+
+partition-synth: $(PART_DIR)/synth.v
+partition-floorplan: $(PART_DIR)/floorplan.odb
+partition-pdn: $(PART_DIR)/pdn.odb
+partition-place: $(PART_DIR)/place.odb
+partition-detail: $(PART_DIR)/detail.odb
+partition-timing: $(PART_DIR)/reports/func.timing.txt $(PART_DIR)/reports/shift.timing.txt
+partition-views: $(PART_DIR)/views/ldpc_partition.ss.lib $(PART_DIR)/views/ldpc_partition.tt.lib \
+	$(PART_DIR)/views/ldpc_partition.ff.lib
+partition: partition-timing partition-views
+
+# TOP
+TOP_ENV := env OUT_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) FLOW_THREADS=$(FLOW_THREADS) PLACE_EFFORT=$(PLACE_EFFORT) \
+	PARTITION_DIR=$(PART_DIR)
+TOP_BLOCK_LIBS := $(PART_DIR)/views/ldpc_partition.ss.lib
+
+$(TOP_DIR)/synth.key: $(TECH_DIR)/tech.key flow/top/synth.tcl flow/common/lists.tcl \
+		$(TOP_RTL) FORCE
+	$(update_key)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key | $(TECH_DIR)/done
+	$(call stage,$(TOP_DIR),synth,$(TOP_ENV) RTL_FILES="$(TOP_RTL)" yosys -c flow/top/synth.tcl)
+
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.key $(PART_DIR)/pdn.key flow/top/floorplan.tcl flow/common/scan_swap.tcl \
+		$(FLOW_COMMON) FORCE
+	$(update_key)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key | $(TOP_DIR)/synth.v $(PART_DIR)/pdn.odb
+	$(call stage,$(TOP_DIR),floorplan,$(TOP_ENV) SYNTH_NETLIST=$(TOP_DIR)/synth.v $(OPENROAD) flow/top/floorplan.tcl)
+
+$(TOP_DIR)/pdn.key: $(TOP_DIR)/floorplan.key flow/top/pdn.tcl FORCE
+	$(update_key)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.key | $(TOP_DIR)/floorplan.odb
+	$(call stage,$(TOP_DIR),pdn,$(TOP_ENV) IN_DB=$(TOP_DIR)/floorplan.odb $(OPENROAD) flow/top/pdn.tcl)
+
+$(TOP_DIR)/place.key: $(TOP_DIR)/pdn.key $(PART_DIR)/views.key flow/top/place.tcl constraints/ldpc_top.func.sdc FORCE
+	$(update_key)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.key | $(TOP_DIR)/pdn.odb $(TOP_BLOCK_LIBS)
+	$(call stage,$(TOP_DIR),place,$(TOP_ENV) IN_DB=$(TOP_DIR)/pdn.odb BLOCK_LIBS=$(TOP_BLOCK_LIBS) \
+		$(OPENROAD) flow/top/place.tcl)
+
+$(TOP_DIR)/detail.key: $(TOP_DIR)/place.key flow/top/detail.tcl FORCE
+	$(update_key)
+
+$(TOP_DIR)/detail.odb: $(TOP_DIR)/detail.key | $(TOP_DIR)/place.odb
+	$(call stage,$(TOP_DIR),detail,$(TOP_ENV) IN_DB=$(TOP_DIR)/place.odb BLOCK_LIBS=$(TOP_BLOCK_LIBS) \
+		$(OPENROAD) flow/top/detail.tcl)
+
+$(TOP_DIR)/reports/%.timing.txt: $(TOP_DIR)/detail.odb constraints/ldpc_top.%.sdc flow/common/report_timing.tcl
+	$(call stage,$(TOP_DIR),timing_$*,$(TOP_ENV) DESIGN=ldpc_top MODE=$* REPORT=$@ BLOCK_LIBS=$(TOP_BLOCK_LIBS) \
+		IN_DB=$(TOP_DIR)/detail.odb $(OPENROAD) flow/common/report_timing.tcl)
+
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb
+top-detail: $(TOP_DIR)/detail.odb
+top-timing: $(TOP_DIR)/reports/func.timing.txt $(TOP_DIR)/reports/shift.timing.txt
+top: top-timing
+
+flow: partition top
+
+# CI
+# The partition through global placement at 4 threads in its own folder, then the floorplan and scan targets.
+# Global placement skips its timing-driven and routability-driven modes there, which take most of its time and
+# change none of the checks.
+CI_BUILD := $(FLOW_BUILD)/ci
+
+flow-ci:
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(CI_BUILD) FLOW_THREADS=4 PLACE_EFFORT=quick \
+		partition-place
+	$(call stage,$(CI_BUILD)/ldpc_partition,floorplan_check,env DESIGN=ldpc_partition \
+		IN_DB=$(CI_BUILD)/ldpc_partition/place.odb $(OPENROAD) flow/ci/check_floorplan.tcl)

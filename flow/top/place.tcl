@@ -1,0 +1,37 @@
+source flow/common/setup.tcl
+set design ldpc_top
+set out $::env(OUT_DIR)
+
+read_libraries ss
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(IN_DB)
+read_constraints constraints/$design.func.sdc
+# Repair sees scan_en as a signal, so that its buffer tree and the shift paths are built too
+unset_case_analysis [get_ports scan_en]
+# The raw resets are bounded by set_max_delay alone, and the partitions' scan outputs are tied off until the
+# chains are stitched
+check_constraints {
+  {{input ports missing set_input_delay} core_rst_n}
+  {{input ports missing set_input_delay} fabric_rst_n}
+  {{unconstrained endpoints} scan_out*}
+}
+source $tech/layer_rc.tcl
+set_dont_use_cells
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# GLOBAL PLACEMENT
+# The quick effort of CI leaves out the timing-driven and routability-driven modes
+if {$::env(PLACE_EFFORT) eq "quick"} {
+  global_placement -density 0.60
+} else {
+  global_placement -timing_driven -routability_driven -density 0.60
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+write_db $out/place.odb
