@@ -4,7 +4,6 @@ source flow/common/lists.tcl
 set design ldpc_partition
 set out $::env(OUT_DIR)
 set tech $::env(TECH_DIR)
-set period 1111
 
 # LIBRARIES
 # Cells and SRAMs come in as black boxes, so that the RTL's clock gates and SRAM wrappers can name them
@@ -41,15 +40,16 @@ dfflibmap {*}$liberty {*}$dont_use
 opt
 
 # LOGIC MAPPING
-# ABC's own script with the core period as delay target. A script of mapping, buffering and sizing passes
-# gave 35 ps more slack before placement but 22% more logic cells, more than the size limit allows.
+# ABC maps for area. With the core period as delay target the partition had 79,076 logic cells, over the size
+# limit of 78,000, and 88 ps of placed slack to give away. Mapping for area gives 61,606, and repair after
+# placement sizes the few paths that need it.
 setundef -zero
 set constraints $out/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.9"
 close $channel
-abc {*}$liberty {*}$dont_use -constr $constraints -D $period
+abc {*}$liberty {*}$dont_use -constr $constraints
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
