@@ -469,6 +469,110 @@ expects.
   the fabric reset ends, the register file sends its reset configuration to the core.
 - The pass-through bus has no reset. Its two stages follow the inputs through either reset.
 
+Size and lanes
+--------------
+
+The first synthesis of each level was counted before any floorplan was drawn (see the run records). The requirement
+allows 48 to 96 lanes, but the schedule ties the lane count to the row code's circulant (Z = 64) and to the
+posterior word (six bits a lane over six 64-bit macros). With 48 lanes the row code changes and a block exceeds
+54,000 cycles, and 96 lanes do not fit the posterior word, so ``LANES`` stays 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - logic cells (without buffers and ties)
+     - cell area
+   * - ``ldpc_partition``, first RTL, delay mapping
+     - 26,000 (locked plan 52,000)
+     - 117,173
+     - 109,028
+     - 12,994 um2
+   * - ``ldpc_partition``, reworked RTL, area mapping
+     - 26,000 (locked plan 52,000)
+     - 67,825
+     - 61,606
+     - 9,212 um2
+   * - ``ldpc_top`` without the partitions
+     - 16,000 (locked plan 32,000)
+     - 46,104
+     - 42,752
+     - 5,860 um2
+
+Both levels are over the architecture plan's estimates and within the size check (1.5 times the locked plan). The
+partition's logic is dominated by its 64 lanes (about 540 cells each), the four 64-lane rotators (about 6,200
+cells for each 6-bit shifter and 2,700 for each 4-bit message rotator) and about 10,900 flops, most of them the
+pipeline that the 9-cycle loop and the registered ports require. The top's logic is dominated by the 12 rotators of
+the row syndrome (about 7,000 cells), the write buffers and the 1,026 pass-through flops. We corrected the planned
+outlines from these figures instead of cutting function.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline holds the scan netlist and the 15 macros at the specification's 52% starting utilization, in a shape
+that keeps the top near 1.6:1. With about 13,300 um2 of cells and macros the partition is 157.2 x 191.7 um, where
+the plan assumed 125 x 115 um for 3,300 um2 of cells.
+
+- The seven posterior macros (8.36 x 33.6 um) stand along the north edge and the eight check macros along the south
+  edge, west to east in lane order, as facing pairs around a 4 um pin gap. The check-store planes (posterior RAM 6,
+  check RAMs 6 and 7) sit in the middle of their rows, since every lane reads them.
+- The lanes fill the area between the two rows, with the shifters next to the posterior row.
+- ``ctl_``, ``status_``, ``fetch_``, ``prior_extrinsic`` and ``result_`` pins are on the north edge, toward the
+  crossbar band, and ``prior_soft`` on the south edge, toward the channel band.
+- Signals route on M1 to M6. The supply pins are the M6 straps.
+
+Top
+~~~
+
+The top is 691.2 x 427.7 um (1.62:1). From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - channel band
+     - 84 um
+     - six channel macros (33.25 x 84 um) as three facing pairs, centered, ``soft_in_`` pins on the south edge
+   * - south band
+     - 22 um
+     - channel side of the crossbar, ``soft_input_packer``
+   * - partition row
+     - 191.7 um
+     - four partitions with three channels of 10.37 um
+   * - crossbar band
+     - 30 um
+     - extrinsic side of the crossbar, ``round_sequencer``, ``register_file``, the crossings
+   * - extrinsic band
+     - 84 um
+     - twelve extrinsic macros as six facing pairs with 20 um logic strips
+   * - north strip
+     - 12 um
+     - ``hard_out_`` registers, AHB-Lite pins
+
+A 14.7 um column at each of the west and east edges holds a pass-through stage. The pass-through bus enters on the
+west edge at the height of the channel band and leaves on the east edge. Over the partitions the top routes only
+on M7, which is vertical, so no horizontal top net crosses a partition.
+
+Power grid
+~~~~~~~~~~
+
+- Partition: M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch) and M6 straps (0.288 um at 5.4 um), a macro
+  grid of M5 straps at a 2.16 um pitch over each SRAM's M4 pins. The M6 straps are the supply pins.
+- Top: the same rails and M5 and M6 straps in the top's own area, macro grids on M5 and M6 over every SRAM, M7
+  straps (0.544 um at 10.8 um) that land on the partitions' M6 pins and the SRAM grids, and an M8 and M9 mesh
+  (1.6 um at 40 um). The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, which
+  the deck accepts.
+- The static IR-drop limit of 2% per rail is split as 0.6% for the partition, fed at its M6 pins, and 1.4% for the
+  top, fed at points on the M9 straps at a 40 um pitch. The drop is computed with 4 mW for each 256 x 256 macro and
+  1.5 mW for each 128 x 64 macro.
+
 Clocks and modes
 ----------------
 

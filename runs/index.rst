@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with the run's own parasitics. A dash means
+that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS func
+     - TNS func
+     - hold
+     - overflow
+     - DRC
+     - cell area
+   * - 01 first synthesis
+     - partition
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,994 um2
+   * - 02 first placement
+     - partition
+     - detailed placement
+     - +105.9 ps
+     - 0
+     - -
+     - -
+     - -
+     - 12,994 um2 before repair
+   * - 03 first synthesis
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,860 um2
