@@ -50,7 +50,7 @@ early-top:
 # PICTURES
 images:
 	mkdir -p runs/images
-	IN_DB=build/ldpc_partition/detail.odb RESOLUTION=0.3 IMAGE=runs/images/ldpc_partition_placed.png \
+	IN_DB=build/ldpc_partition/detail.odb RESOLUTION=0.26 IMAGE=runs/images/ldpc_partition_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl
 	IN_DB=build/ldpc_top/detail.odb RESOLUTION=0.8 IMAGE=runs/images/ldpc_top_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl

@@ -515,8 +515,9 @@ Partition
 ~~~~~~~~~
 
 The outline holds the scan netlist and the 15 macros at the specification's 52% starting utilization, in a shape
-that keeps the top near 1.6:1. With about 13,300 um2 of cells and macros the partition is 157.2 x 191.7 um, where
-the plan assumed 125 x 115 um for 3,300 um2 of cells.
+that keeps the top near 1.6:1. With 14,218 um2 of cells (after the scan flop swap) and macros the partition is
+153.8 x 182.8 um, where the plan assumed 125 x 115 um for 3,300 um2 of cells. The script derives the outline from
+the netlist, so these figures follow the RTL.
 
 - The seven posterior macros (8.36 x 33.6 um) stand along the north edge and the eight check macros along the south
   edge, west to east in lane order, as facing pairs around a 4 um pin gap. The check-store planes (posterior RAM 6,

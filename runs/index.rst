@@ -43,3 +43,12 @@ that the run did not reach the stage that gives the figure.
      - -
      - -
      - 5,860 um2
+   * - 04 area mapping
+     - partition
+     - detailed placement
+     - +73.6 ps
+     - 0
+     - -
+     - -
+     - -
+     - 9,212 um2 before repair
