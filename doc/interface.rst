@@ -233,6 +233,10 @@ Where requests meet
        registers have no reset, so they keep the transfer through the reset
    * - ``fabric_rst_n`` low while the bus is idle or addresses another slave
      - ``ahb_hreadyout`` stays 1
+   * - power-up
+     - the address-phase registers hold unknown values until the first cycle with ``ahb_hready`` at 1. The
+       interconnect must hold ``ahb_hready`` at 1 while the bus is reset, as AHB-Lite requires, which clears them
+       before the first transfer
    * - a configuration write during a fabric reset
      - not possible, as above. After the reset ends the core receives the reset configuration
    * - the pass-through bus during either reset
