@@ -47,48 +47,81 @@ module bank_crossbar (
   // BANK MAPS
   // Pair q of row r is in channel macro (r + q) % 6 at address 4r + q / 6.
   // Segment s of row r is in group (r + s) % 4, bank (s / 16 + r) % 3, at
-  // address 16 x (s % 16) + r / 4.
+  // address 16 x (s % 16) + r / 4. Residues are kept one-hot, and the macro
+  // index modulo 6 is found from its residues modulo 2 and 3.
+
+  // Residue modulo 3 of a base-4 digit, since 4 is 1 modulo 3
+  function automatic logic [2:0] digit_residue(input logic [1:0] digit);
+    case (digit)
+      2'd1:    digit_residue = 3'b010;
+      2'd2:    digit_residue = 3'b100;
+      default: digit_residue = 3'b001;
+    endcase
+  endfunction
+
+  // Sum of two residues modulo 3
+  function automatic logic [2:0] add_residue(input logic [2:0] a, input logic [2:0] b);
+    add_residue = ({3{b[0]}} & a)
+                | ({3{b[1]}} & {a[1:0], a[2]})
+                | ({3{b[2]}} & {a[0], a[2:1]});
+  endfunction
+
+  function automatic logic [2:0] row_residue(input logic [5:0] row);
+    row_residue = add_residue(add_residue(digit_residue(row[1:0]), digit_residue(row[3:2])), digit_residue(row[5:4]));
+  endfunction
+
   function automatic logic [5:0] channel_macro(input logic [5:0] row, input logic [4:0] pair);
-    logic [2:0] row_residue;
     logic [2:0] pair_residue;
-    logic [3:0] sum;
-    row_residue = 3'(row % 6'd6);
-    pair_residue = 3'(pair % 5'd6);
-    sum = {1'b0, row_residue} + {1'b0, pair_residue};
-    channel_macro = 6'b000001 << (sum >= 4'd6 ? sum - 4'd6 : sum);
+    logic [2:0] residue;
+    logic       odd;
+    pair_residue = add_residue(add_residue(digit_residue(pair[1:0]), digit_residue(pair[3:2])), digit_residue({1'b0, pair[4]}));
+    residue = add_residue(row_residue(row), pair_residue);
+    odd = row[0] ^ pair[0];
+    for (int m = 0; m < 6; m++) begin
+      channel_macro[m] = residue[m % 3] & (odd == 1'(m % 2));
+    end
   endfunction
 
+  // Pair / 6 of a pair below 24
   function automatic logic [1:0] pair_block(input logic [4:0] pair);
-    pair_block = 2'(pair / 5'd6);
+    pair_block[1] = pair >= 5'd12;
+    pair_block[0] = (pair >= 5'd6 && pair < 5'd12) || pair >= 5'd18;
   endfunction
 
-  function automatic logic [1:0] bank_index(input logic [5:0] row, input logic [1:0] block);
-    logic [2:0] sum;
-    sum = 3'(row % 6'd3) + {1'b0, block};
-    bank_index = sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+  function automatic logic [2:0] bank_hit(input logic [5:0] row, input logic [1:0] block);
+    bank_hit = add_residue(row_residue(row), 3'b001 << block);
   endfunction
 
-  logic [3:0][5:0] slot_row;
-  logic [3:0][5:0] slot_segment;
-  logic [3:0]      slot_soft;
-  logic [3:0]      slot_extrinsic;
-  logic [3:0][5:0] channel_hit;
-  logic [3:0][7:0] channel_slot_address;
-  logic [3:0][3:0] group_hit;
-  logic [3:0][2:0] bank_hit;
-  logic [3:0][7:0] extrinsic_slot_address;
+  function automatic logic [3:0] group_hit(input logic [5:0] row, input logic [1:0] segment);
+    group_hit = 4'b0001 << 2'(row[1:0] + segment);
+  endfunction
+
+  // Channel words are never read by the unload, so the channel side maps the
+  // fetch ports alone. The extrinsic side maps fetch and unload separately
+  // and selects late.
+  logic [3:0]       slot_soft;
+  logic [3:0]       slot_extrinsic;
+  logic [3:0][5:0]  channel_hit;
+  logic [3:0][7:0]  channel_slot_address;
+  logic [3:0][3:0]  slot_group_hit;
+  logic [3:0][2:0]  slot_bank_hit;
+  logic [3:0][7:0]  extrinsic_slot_address;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      slot_row[p] = unload_valid ? unload_row : fetch_row[p];
-      slot_segment[p] = unload_valid ? {unload_beat, 2'(p)} : fetch_segment[p];
       slot_soft[p] = fetch_valid[p] & !unload_valid;
       slot_extrinsic[p] = unload_valid | (fetch_valid[p] & !first_pass);
-      channel_hit[p] = channel_macro(slot_row[p], slot_segment[p][5:1]);
-      channel_slot_address[p] = {slot_row[p], pair_block(slot_segment[p][5:1])};
-      group_hit[p] = 4'b0001 << 2'(slot_row[p][1:0] + slot_segment[p][1:0]);
-      bank_hit[p] = 3'b001 << bank_index(slot_row[p], slot_segment[p][5:4]);
-      extrinsic_slot_address[p] = {slot_segment[p][3:0], slot_row[p][5:2]};
+      channel_hit[p] = channel_macro(fetch_row[p], fetch_segment[p][5:1]);
+      channel_slot_address[p] = {fetch_row[p], pair_block(fetch_segment[p][5:1])};
+      if (unload_valid) begin
+        slot_group_hit[p] = group_hit(unload_row, 2'(p));
+        slot_bank_hit[p] = bank_hit(unload_row, unload_beat[3:2]);
+        extrinsic_slot_address[p] = {unload_beat[1:0], 2'(p), unload_row[5:2]};
+      end else begin
+        slot_group_hit[p] = group_hit(fetch_row[p], fetch_segment[p][1:0]);
+        slot_bank_hit[p] = bank_hit(fetch_row[p], fetch_segment[p][5:4]);
+        extrinsic_slot_address[p] = {fetch_segment[p][3:0], fetch_row[p][5:2]};
+      end
     end
   end
 
@@ -99,26 +132,30 @@ module bank_crossbar (
   logic [5:0][7:0]  channel_request_address;
   logic [11:0]      extrinsic_request;
   logic [11:0][7:0] extrinsic_request_address;
+  logic [3:0][5:0]  channel_select;
+  logic [3:0][11:0] extrinsic_select;
 
   always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      channel_select[p] = {6{slot_soft[p]}} & channel_hit[p];
+      for (int n = 0; n < 12; n++) begin
+        extrinsic_select[p][n] = slot_extrinsic[p] & slot_group_hit[p][n / 3] & slot_bank_hit[p][n % 3];
+      end
+    end
     for (int m = 0; m < 6; m++) begin
       channel_request[m] = 1'b0;
       channel_request_address[m] = 8'd0;
       for (int p = 0; p < 4; p++) begin
-        if (slot_soft[p] && channel_hit[p][m]) begin
-          channel_request[m] = 1'b1;
-          channel_request_address[m] = channel_request_address[m] | channel_slot_address[p];
-        end
+        channel_request[m] = channel_request[m] | channel_select[p][m];
+        channel_request_address[m] = channel_request_address[m] | ({8{channel_select[p][m]}} & channel_slot_address[p]);
       end
     end
     for (int n = 0; n < 12; n++) begin
       extrinsic_request[n] = 1'b0;
       extrinsic_request_address[n] = 8'd0;
       for (int p = 0; p < 4; p++) begin
-        if (slot_extrinsic[p] && group_hit[p][n / 3] && bank_hit[p][n % 3]) begin
-          extrinsic_request[n] = 1'b1;
-          extrinsic_request_address[n] = extrinsic_request_address[n] | extrinsic_slot_address[p];
-        end
+        extrinsic_request[n] = extrinsic_request[n] | extrinsic_select[p][n];
+        extrinsic_request_address[n] = extrinsic_request_address[n] | ({8{extrinsic_select[p][n]}} & extrinsic_slot_address[p]);
       end
     end
   end
@@ -148,7 +185,7 @@ module bank_crossbar (
     channel_read_address <= channel_request_address;
     for (int p = 0; p < 4; p++) begin
       slot_channel_1[p] <= channel_hit[p];
-      slot_half_1[p] <= slot_segment[p][0];
+      slot_half_1[p] <= fetch_segment[p][0];
     end
   end
 
@@ -160,7 +197,7 @@ module bank_crossbar (
     end else if (!unload_hold) begin
       extrinsic_read <= extrinsic_request;
       for (int p = 0; p < 4; p++) begin
-        slot_group_1[p] <= slot_extrinsic[p] ? group_hit[p] : 4'd0;
+        slot_group_1[p] <= slot_extrinsic[p] ? slot_group_hit[p] : 4'd0;
       end
       slot_unload_1 <= unload_valid;
     end
@@ -182,23 +219,23 @@ module bank_crossbar (
   // buffer from overflowing, since results cannot be stalled.
   logic [3:0][3:0]   result_group_hit;
   logic [3:0]        push;
-  logic [3:0][1:0]   push_bank;
+  logic [3:0][2:0]   push_bank;         // one-hot
   logic [3:0][7:0]   push_address;
   logic [3:0][255:0] push_data;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      result_group_hit[p] = 4'b0001 << 2'(result_row[p][1:0] + result_segment[p][1:0]);
+      result_group_hit[p] = group_hit(result_row[p], result_segment[p][1:0]);
     end
     for (int g = 0; g < 4; g++) begin
       push[g] = 1'b0;
-      push_bank[g] = 2'd0;
+      push_bank[g] = 3'd0;
       push_address[g] = 8'd0;
       push_data[g] = 256'd0;
       for (int p = 0; p < 4; p++) begin
         if (result_valid[p] && result_group_hit[p][g]) begin
           push[g] = 1'b1;
-          push_bank[g] = push_bank[g] | bank_index(result_row[p], result_segment[p][5:4]);
+          push_bank[g] = push_bank[g] | bank_hit(result_row[p], result_segment[p][5:4]);
           push_address[g] = push_address[g] | {result_segment[p][3:0], result_row[p][5:2]};
           push_data[g] = push_data[g] | result_data[p];
         end
@@ -228,7 +265,10 @@ module bank_crossbar (
     logic [255:0]     entry_data [DEPTH];
     logic [DEPTH-1:0] older [DEPTH];          // entries held before this one
 
-    assign busy_bank = extrinsic_read[3 * g +: 3] & {3{!unload_hold}};
+    // A held unload read still counts as busy. This keeps the hold, which
+    // comes from the hard-output port, off the retire path, and costs nothing
+    // because the buffers are empty throughout the unload.
+    assign busy_bank = extrinsic_read[3 * g +: 3];
     assign allocate = lowest(~held);
 
     for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -245,7 +285,7 @@ module bank_crossbar (
       );
 
       always_ff @(posedge entry_clock) begin
-        bank <= 3'b001 << push_bank[g];
+        bank <= push_bank[g];
         address <= push_address[g];
         data <= push_data[g];
       end
@@ -301,6 +341,7 @@ module bank_crossbar (
       if (rst_n) begin
         assert ((group_results & (group_results - 4'd1)) == 4'd0);
         assert (!(push[g] && held == '1));
+        assert (!(unload_hold && held != '0));
       end
     end
   end

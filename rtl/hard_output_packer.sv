@@ -157,10 +157,17 @@ module hard_output_packer
 
   // ROW SYNDROME
   // Check l of layer k of a row collects the decision at position
-  // (l + ROW_SHIFT[k][c]) % 64 of every segment c. The shifts are constants,
-  // so each slot picks one of twelve fixed rotations by the beat's one-hot
-  // index, and the four slots of a beat are added before the row parity.
-  logic [11:0]           beat_select;      // one-hot beat of the next arrival
+  // (l + ROW_SHIFT[k][c]) % 64 of every segment c. Each slot of a beat is
+  // rotated by its own shift for each layer, the low three bits of the shift
+  // in the arrival cycle and the high three in the next, and the four slots
+  // are then added before the row parity.
+  logic [2:0][3:0][5:0]  shift;             // of the next arrival
+  logic [2:0][3:0][63:0] fine;
+  logic [2:0][3:0][2:0]  coarse_shift;
+  logic                  fine_valid;
+  logic                  fine_row_start;
+  logic                  fine_row_end;
+  logic                  fine_block_end;
   logic [2:0][3:0][63:0] rotated;
   logic [2:0][63:0]      beat_parity_next;
   logic [2:0][63:0]      beat_parity;
@@ -171,6 +178,7 @@ module hard_output_packer
   logic [2:0][63:0]      parity;
   logic                  parity_row_end;
   logic                  parity_block_end;
+  logic                  fine_clock;
   logic                  beat_clock;
   logic                  syndrome_done;
   logic                  last_accepted;
@@ -179,17 +187,55 @@ module hard_output_packer
     rotate_right = (value >> amount) | (value << (64 - amount));
   endfunction
 
+  // Barrel rotation by amount x unit, one mux level per amount bit
+  function automatic logic [63:0] rotate_steps(input logic [63:0] value, input logic [2:0] amount, input int unit);
+    rotate_steps = value;
+    for (int b = 0; b < 3; b++) begin
+      if (amount[b]) begin
+        rotate_steps = rotate_right(rotate_steps, unit << b);
+      end
+    end
+  endfunction
+
+  // Shift table
   always_ff @(posedge clk) begin
-    beat_select <= 12'd1 << arrive_beat_next;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        shift[k][i] <= 6'd0;
+        for (int j = 0; j < 12; j++) begin
+          if (arrive_beat_next == 4'(j)) begin
+            shift[k][i] <= ROW_SHIFT[k][4 * j + i];
+          end
+        end
+      end
+    end
   end
 
+  // Fine rotation
+  clock_gate u_fine_gate (
+    .clk         (clk),
+    .enable      (arrive),
+    .test_enable (test_enable),
+    .gated_clk   (fine_clock)
+  );
+
+  always_ff @(posedge fine_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        fine[k][i] <= rotate_steps(unload_data[64 * i +: 64], shift[k][i][2:0], 1);
+        coarse_shift[k][i] <= shift[k][i][5:3];
+      end
+    end
+    fine_row_start <= arrive_beat == 4'd0;
+    fine_row_end <= arrive_row_end;
+    fine_block_end <= arrive_block_end;
+  end
+
+  // Coarse rotation and slot sum
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       for (int i = 0; i < 4; i++) begin
-        rotated[k][i] = 64'd0;
-        for (int j = 0; j < 12; j++) begin
-          rotated[k][i] = rotated[k][i] | ({64{beat_select[j]}} & rotate_right(unload_data[64 * i +: 64], int'(ROW_SHIFT[k][4 * j + i])));
-        end
+        rotated[k][i] = rotate_steps(fine[k][i], coarse_shift[k][i], 8);
       end
       beat_parity_next[k] = rotated[k][0] ^ rotated[k][1] ^ rotated[k][2] ^ rotated[k][3];
     end
@@ -197,25 +243,27 @@ module hard_output_packer
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (arrive),
+    .enable      (fine_valid),
     .test_enable (test_enable),
     .gated_clk   (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
     beat_parity <= beat_parity_next;
-    beat_row_start <= arrive_beat == 4'd0;
-    beat_row_end <= arrive_row_end;
-    beat_block_end <= arrive_block_end;
+    beat_row_start <= fine_row_start;
+    beat_row_end <= fine_row_end;
+    beat_block_end <= fine_block_end;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fine_valid <= 1'b0;
       beat_valid <= 1'b0;
       parity_row_end <= 1'b0;
       parity_block_end <= 1'b0;
     end else begin
-      beat_valid <= arrive;
+      fine_valid <= arrive;
+      beat_valid <= fine_valid;
       parity_row_end <= beat_valid & beat_row_end;
       parity_block_end <= beat_valid & beat_block_end;
     end
