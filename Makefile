@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 THREADS ?= 4
 PYTHON ?= python3
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test lock model-test vectors code-tables function-top function-partition early early-partition early-top \
 	images

@@ -130,7 +130,7 @@ is a run of the top-level testbench, named by its plusargs.
      - ``PASSED`` was defined as exact, but the column-check flag can be 0 for a block that is a codeword.
      - minor
      - ``PASSED`` is defined by the row checks and the flags, and the interface says that the flag is conservative.
-     - bench ``+test=registers`` (``PASSED`` and ``FAIL_COUNT`` with the heavy-noise block)
+     - bench ``+test=registers`` (``PASSED`` 0 and ``FAIL_COUNT`` with the ``flag`` block, which decodes correctly)
    * - 20
      - A core reset just after a block's last beat clears the pending done status.
      - minor
@@ -141,7 +141,7 @@ is a run of the top-level testbench, named by its plusargs.
        read 1 after the core had the new value.
      - minor
      - Both outcomes are stated in the interface.
-     - bench ``+test=config_reset``
+     - not tested. The outcome has three allowed values, so no single vector can check it, and every bench run waits for ``SYNCING`` to fall before a block. Two writes closer than a handshake are in ``+test=rounds1``
    * - 22
      - ``ahb_hreadyout`` held low through a reset breaks the AHB-Lite rule for an idle bus, and the outcome of a
        transfer caught by the reset was unstated.

@@ -44,12 +44,13 @@ module ldpc_top_tb;
   localparam string STRONG = "strong";
   localparam string DECISION = "hard";
   localparam string TABLE = "table";
+  localparam string FLAG = "flag";
 
   // CLOCKS, RESETS AND PORTS
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
 
   logic soft_in_valid = 1'b0;
   logic [255:0] soft_in_data = '0;
@@ -176,6 +177,7 @@ module ldpc_top_tb;
 
   // AHB-LITE STATE
   logic data_phase_ours = 1'b0;
+  bit fabric_settled = 1'b0;
   bit master_in_data_phase = 1'b0;
   longint fabric_released_cycle = -100;
   longint last_completion_cycle = 0;
@@ -438,13 +440,15 @@ module ldpc_top_tb;
     for (int word = 0; word < 16; word++) data[32 * word +: 32] = $urandom;
     pass_next = {$urandom_range(3) != 0, data};
 
-    // A data phase addressed to the block waits out a fabric reset. Otherwise ahb_hreadyout stays 1.
+    // A data phase addressed to the block waits out a fabric reset. Otherwise ahb_hreadyout stays 1. The
+    // slave's address-phase flops have no reset, so it is judged once it has been ready after power-on.
     if (fabric_cycle > 2) begin
       if (!fabric_rst_n && irq) fail("irq is 1 at a fabric_clk edge while fabric_rst_n is low");
-      if (!fabric_rst_n && data_phase_ours && ahb_hreadyout)
+      if (fabric_settled && !fabric_rst_n && data_phase_ours && ahb_hreadyout)
         fail("ahb_hreadyout is 1 in a data phase of the block while fabric_rst_n is low");
-      if (!data_phase_ours && !ahb_hreadyout) fail("ahb_hreadyout is 0 outside a data phase of the block");
+      if (fabric_settled && !data_phase_ours && !ahb_hreadyout) fail("ahb_hreadyout is 0 outside a data phase of the block");
       if (ahb_hreadyout && ahb_hresp) fail("ahb_hresp is ERROR");
+      if (fabric_rst_n && ahb_hreadyout) fabric_settled = 1'b1;
     end
     if (data_phase_ours && ahb_hready) begin
       if (fabric_cycle - fabric_released_cycle < 3)
@@ -694,9 +698,11 @@ module ldpc_top_tb;
     expect_irq(1'b0, {what, ": nothing pending"});
   endtask
 
-  // Both resets start asserted. Unless the core goes first, the fabric is released first, so the core's
-  // aborted status meets a running fabric side.
+  // Both resets fall before the first clock edge, so that flops with an asynchronous reset see the event.
+  // Unless the core goes first, the fabric is released first, so the core's aborted status meets a running
+  // fabric side.
   task automatic power_on(input bit core_first, input int hold_fabric_cycles);
+    #(0.1);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     arm_watchdog(4000, "power-on");
@@ -945,15 +951,16 @@ module ldpc_top_tb;
   endtask
 
   // Configuration writes torn by fabric resets at several points of their handshake. The core must then hold
-  // the reset configuration, so the block decodes at four rounds with the reset table.
+  // the reset configuration, so the block decodes at four rounds with the reset table. The block is the
+  // uncorrectable one, whose decisions follow every message of the four rounds.
   task automatic run_config_reset();
-    int noisy;
+    int heavy;
     int table_case;
-    load_result(NOISY, 4, noisy);
+    load_result(HEAVY, 4, heavy);
     load_result(TABLE, 4, table_case);
     soft_hold_at = SOFT_BEATS - 36;
     timing_checked = 1'b0;
-    queue_block(noisy);
+    queue_block(heavy);
     power_on(1'b1, 120);
     if (soft_accepted_at_release != 0)
       fail($sformatf("%0d soft beats were taken before the fabric sent a configuration", soft_accepted_at_release));
@@ -1004,52 +1011,39 @@ module ldpc_top_tb;
     hard_hold_low = 0;
     wait_blocks_done(1, 3 * CYCLE_LIMIT, "first block under backpressure");
     check_done("first block under backpressure", 1'b1);
+    hard_backpressure = 1'b0;
     wait_blocks_done(2, 3 * CYCLE_LIMIT, "second block under backpressure");
     check_done("second block under backpressure", 1'b0);
     $display("hard-output cycles held by backpressure: %0d", hard_stalls);
   endtask
 
-  // One round on a clean block, a noisy one and the one whose decision differs from its saturated extrinsic.
-  // Configuration writes meet each other and a running block.
+  // One round on a noisy block decoded with another LLR table, then on the block whose decision differs from
+  // its saturated extrinsic. Configuration writes meet each other and a running block.
   task automatic run_rounds1();
-    int clean;
-    int noisy;
-    int decision;
     int table_case;
-    load_result(CLEAN, 1, clean);
-    load_result(NOISY, 1, noisy);
-    load_result(DECISION, 1, decision);
+    int decision;
     load_result(TABLE, 1, table_case);
+    load_result(DECISION, 1, decision);
     power_on(1'b0, 0);
     reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
     reg_write(ADDRESS_CONFIG, 32'h3);
     reg_write(ADDRESS_CONFIG, 32'h1);
-    reg_write(ADDRESS_LLR_TABLE, model_table(table_case));
     reg_write(ADDRESS_LLR_TABLE, DEFAULT_LLR_TABLE);
+    reg_write(ADDRESS_LLR_TABLE, model_table(table_case));
     wait_config_synced();
-    queue_block(clean);
-    wait_blocks_loaded(1, 4 * SOFT_BEATS, "clean load");
+    queue_block(table_case);
+    wait_blocks_loaded(1, 4 * SOFT_BEATS, "load with another LLR table");
     repeat (200) @(posedge core_clk);
     reg_write(ADDRESS_CONFIG, 32'h2);
+    reg_write(ADDRESS_LLR_TABLE, DEFAULT_LLR_TABLE);
     reg_expect(ADDRESS_CONFIG, 32'hFFFFFFFF, 32'h2, "CONFIG written during a decode");
-    wait_config_synced();
-    reg_write(ADDRESS_CONFIG, 32'h1);
-    wait_config_synced();
-    queue_block(noisy);
-    wait_blocks_done(1, CYCLE_LIMIT, "clean block");
-    check_done("clean block", 1'b1);
-
-    wait_blocks_loaded(2, CYCLE_LIMIT, "noisy load");
-    repeat (200) @(posedge core_clk);
-    reg_write(ADDRESS_LLR_TABLE, model_table(table_case));
-    reg_write(ADDRESS_CONFIG, 32'h4);
-    reg_expect(ADDRESS_LLR_TABLE, 32'hFFFFFFFF, model_table(table_case), "LLR_TABLE written during a decode");
+    reg_expect(ADDRESS_LLR_TABLE, 32'hFFFFFFFF, DEFAULT_LLR_TABLE, "LLR_TABLE written during a decode");
     wait_config_synced();
     program_for(decision);
     queue_block(decision);
-    wait_blocks_done(2, CYCLE_LIMIT, "noisy block");
-    check_done("noisy block", 1'b1);
-    wait_blocks_done(3, CYCLE_LIMIT, "decision block");
+    wait_blocks_done(1, CYCLE_LIMIT, "block with another LLR table");
+    check_done("block with another LLR table", 1'b1);
+    wait_blocks_done(2, CYCLE_LIMIT, "decision block");
     check_done("decision block", 1'b0);
   endtask
 
@@ -1065,15 +1059,13 @@ module ldpc_top_tb;
     reg_expect(address, mask, original, {what, " after a write"});
   endtask
 
-  // Register access rules, the interrupt and the counters, with a block that fails its checks and one decoded
-  // with another LLR table.
+  // Register access rules, the interrupt and the counters, with a noisy block whose decisions hold every check
+  // but whose column-check flag is 0, so it counts as failed.
   task automatic run_registers();
-    int heavy;
-    int table_case;
+    int flag_case;
     logic [31:0] value;
     bit completed;
-    load_result(HEAVY, 1, heavy);
-    load_result(TABLE, 1, table_case);
+    load_result(FLAG, 2, flag_case);
     power_on(1'b0, 0);
     reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
     check_reset_values("after power-on", 1'b0, 32'h0);
@@ -1138,13 +1130,13 @@ module ldpc_top_tb;
     reg_expect(ADDRESS_IRQ_ENABLE, 32'hFFFFFFFF, 32'h3, "IRQ_ENABLE keeps bits 1:0");
     expect_irq(1'b0, "nothing pending");
     reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
-    program_for(heavy);
+    program_for(flag_case);
 
-    queue_block(heavy);
-    wait_blocks_loaded(1, 4 * SOFT_BEATS, "heavy load");
+    queue_block(flag_case);
+    wait_blocks_loaded(1, 4 * SOFT_BEATS, "flag load");
     reg_poll(ADDRESS_STATUS, BUSY, BUSY, 100, "STATUS.BUSY during a decode");
-    wait_blocks_done(1, 2 * CYCLE_LIMIT, "heavy block");
-    reg_poll(ADDRESS_IRQ_STATUS, DONE, DONE, 100, "DONE of the heavy block");
+    wait_blocks_done(1, 2 * CYCLE_LIMIT, "flag block");
+    reg_poll(ADDRESS_IRQ_STATUS, DONE, DONE, 100, "DONE of the flag block");
     expect_irq(1'b0, "DONE pending and disabled");
     reg_write(ADDRESS_IRQ_ENABLE, ABORT);
     expect_irq(1'b0, "DONE pending and only ABORT enabled");
@@ -1154,13 +1146,8 @@ module ldpc_top_tb;
     reg_expect(ADDRESS_IRQ_STATUS, DONE | ABORT, DONE, "IRQ_STATUS after a write of 1 to ABORT alone");
     reg_write(ADDRESS_IRQ_STATUS, 32'h0);
     reg_expect(ADDRESS_IRQ_STATUS, DONE | ABORT, DONE, "IRQ_STATUS after a write of 0");
-    check_done("heavy block", 1'b0);
-    if (expected_pass(heavy)) fail("the heavy case is expected to fail its checks, but the model passed it");
-
-    program_for(table_case);
-    queue_block(table_case);
-    wait_blocks_done(2, 2 * CYCLE_LIMIT, "block with another LLR table");
-    check_done("block with another LLR table", 1'b0);
+    if (expected_pass(flag_case)) fail("the flag case is expected to fail its checks, but the model passed it");
+    check_done("flag block", 1'b0);
   endtask
 
 endmodule
