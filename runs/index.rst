@@ -52,3 +52,12 @@ that the run did not reach the stage that gives the figure.
      - -
      - -
      - 9,212 um2 before repair
+   * - 05 function sign-off
+     - both
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
