@@ -61,10 +61,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[18] scan_out[19]}]
 
 # RESETS
 # The raw resets are asynchronous. Each reaches its reset synchronizer and gates the ready or valid outputs of its
-# domain, so it is bounded to the part of the cycle that the tightest output budget of the domain leaves.
-set_max_delay 550 -ignore_clock_latency -from [get_ports core_rst_n]
+# domain. The bound is one functional period of the domain and counts the output's external delay, so a gated
+# output falls within the cycle that a register of the domain would have.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous assertion has no hold relation to any clock
-set_max_delay 1400 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n] ;# asynchronous assertion has no hold relation to any clock
 
 # CROSSINGS

@@ -12,9 +12,15 @@ read_constraints constraints/$design.$mode.sdc
 source $tech/layer_rc.tcl
 estimate_parasitics -placement
 
+# OpenSTA passes no edge through a clock gate whose test enable is held high, which would leave every register
+# behind one untimed in shift mode. Here scan_en is released instead, so shift mode times the functional paths
+# as well as the scan paths at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # SUMMARY
-# Times are in ps, the SDC's unit. The shift mode's clock gates pass no edge in OpenSTA while scan_en is held
-# high, so the registers behind them are left out of that mode here and timed at sign-off.
+# Times are in ps, the SDC's unit
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set failing [sta::endpoint_violation_count max]
