@@ -5,7 +5,8 @@ The architecture plan was reviewed before any design work by readers who had onl
 Each reader hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode
 changes, budgets) and reported only faults shown by a worked case. The plan was fixed before the specification
 was written. The specification in the project's plan was then reviewed the same way, by a reader who had only the
-requirements, the specification and the interface document. Rows 12 and up come from that second review.
+requirements, the specification and the interface document (rows 12 to 25). When the first netlists tripled the
+planned cell area and the outlines grew, the changed floorplan and budgets were reviewed again (rows 26 to 34).
 
 Every row names the test or run that covers it. A model test is a pytest case under ``tests/model``. A bench run
 is a run of the top-level testbench, named by its plusargs.
@@ -166,3 +167,57 @@ is a run of the top-level testbench, named by its plusargs.
      - minor
      - Stated in the interface and the specification.
      - bench ``+test=registers``
+   * - 26
+     - At one segment position of a row pass all four 256-bit read words and all four result words cross the top's
+       mid line, over 2,048 wires, while the 30 um crossbar band offers about 1,200 horizontal tracks on M2, M4 and
+       M6 at a rough pitch.
+     - serious
+     - Open. The crossbar band must be sized from the track count (about 60 to 70 um) and checked by a global-route
+       trial of the top before the floorplan is frozen.
+     - not yet run: the top's first global route
+   * - 27
+     - The top's width and band heights did not add up to the stated outline, and an even spread of the partitions
+       would have made each channel 15.5 um.
+     - minor
+     - The outline is now stated from the partition's width, three 10.37 um channels and two 14.69 um columns, and
+       the script places the partitions at a fixed pitch.
+     - the floorplan check in CI (channel widths)
+   * - 28
+     - The pass-through bus has about 1,000 wires at one cut over the channel macros, where only M6 and the south band
+       are free, against 888 tracks at a rough pitch.
+     - minor
+     - Open. Count the tracks with the kit's pitches and add a strip or a route guide if they are short.
+     - not yet run: the top's first global route
+   * - 29
+     - The partition's utilization reads 50.6% of its outline, not 52%.
+     - minor
+     - The specification states 51.8% of the core and 50.6% of the outline.
+     - run 04
+   * - 30
+     - The port budgets used the old distances, and the fetch request to the 18 SRAM address pins (up to about
+       570 um) had no budget.
+     - minor
+     - Open. The crossbar's mapping is now shallow (12 levels), and the placed top shows the figure.
+     - run 06
+   * - 31
+     - The clock table gave 33 and 75 ps of setup uncertainty in both modes, but 3% of the 10 ns shift period is
+       300 ps.
+     - minor
+     - The specification states 300 ps in ``shift``, as the shift SDC has.
+     - ``signoff run --early``, sdc items
+   * - 32
+     - ``prior_valid``, the clock, the reset and the scan pins of the partition had no stated edge.
+     - minor
+     - Open for the next floorplan revision.
+     - the floorplan check in CI (pin sides)
+   * - 33
+     - The top's feed points at a 40 um pitch on a 40 um M9 mesh make its 1.4% share of the IR drop optimistic if
+       the chip feeds it more sparsely.
+     - minor
+     - Open. The feed pitch goes into the integration notes as a requirement on the chip.
+     - not yet run: the first IR analysis
+   * - 34
+     - The block holds about 315,000 cells, 2.6 times the requirement's 120,000 placed instances.
+     - minor
+     - Stated in the specification, section Size and lanes.
+     - runs 04 and 06

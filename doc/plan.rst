@@ -501,7 +501,9 @@ posterior word (six bits a lane over six 64-bit macros). With 48 lanes the row c
      - 42,752
      - 5,860 um2
 
-Both levels are over the architecture plan's estimates and within the size check (1.5 times the locked plan). The
+Both levels are over the architecture plan's estimates and within the size check (1.5 times the locked plan).
+With four partitions the block holds about 4 x 67,800 + 43,800 = 315,000 cells before placement, about 2.6 times
+the requirement's figure of about 120,000 placed instances, which rests on the same estimates. The
 partition's logic is dominated by its 64 lanes (about 540 cells each), the four 64-lane rotators (about 6,200
 cells for each 6-bit shifter and 2,700 for each 4-bit message rotator) and about 10,900 flops, most of them the
 pipeline that the 9-cycle loop and the registered ports require. The top's logic is dominated by the 12 rotators of
@@ -516,7 +518,7 @@ Partition
 
 The outline holds the scan netlist and the 15 macros at the specification's 52% starting utilization, in a shape
 that keeps the top near 1.6:1. With 14,218 um2 of cells (after the scan flop swap) and macros the partition is
-153.8 x 182.8 um, where the plan assumed 125 x 115 um for 3,300 um2 of cells. The script derives the outline from
+153.8 x 182.8 um (51.8% of its core, 50.6% of its outline), where the plan assumed 125 x 115 um for 3,300 um2 of cells. The script derives the outline from
 the netlist, so these figures follow the RTL.
 
 - The seven posterior macros (8.36 x 33.6 um) stand along the north edge and the eight check macros along the south
@@ -530,7 +532,8 @@ the netlist, so these figures follow the RTL.
 Top
 ~~~
 
-The top is 691.2 x 427.7 um (1.62:1). From south to north:
+The top is 677.4 x 419.0 um (1.62:1), of which the core is inset by 0.864 um at the sides and 1.08 um at the top
+and bottom. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +548,7 @@ The top is 691.2 x 427.7 um (1.62:1). From south to north:
      - 22 um
      - channel side of the crossbar, ``soft_input_packer``
    * - partition row
-     - 191.7 um
+     - 182.8 um
      - four partitions with three channels of 10.37 um
    * - crossbar band
      - 30 um
@@ -557,7 +560,9 @@ The top is 691.2 x 427.7 um (1.62:1). From south to north:
      - 12 um
      - ``hard_out_`` registers, AHB-Lite pins
 
-A 14.7 um column at each of the west and east edges holds a pass-through stage. The pass-through bus enters on the
+A 14.7 um column at each of the west and east edges holds a pass-through stage. The width is exactly
+``4 x 153.8 + 3 x 10.37 + 2 x 14.69`` um plus the core inset, so every channel is 10.37 um. The heights round up
+to the row grid. The pass-through bus enters on the
 west edge at the height of the channel band and leaves on the east edge. Over the partitions the top routes only
 on M7, which is vertical, so no horizontal top net crosses a partition.
 
@@ -598,6 +603,8 @@ Clocks and modes
      - 10,000 ps
      - 75 ps (3%)
      - 8 ps
+
+The setup uncertainty is 3% of the period in each mode, so both clocks take 300 ps in ``shift``.
 
 The two clocks are asynchronous. Every path between them passes a ``synchronizer`` or is held data qualified by a
 synchronized request, and is bounded by ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period with its
