@@ -61,3 +61,12 @@ that the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - 06 first placement, trial RTL
+     - top
+     - detailed placement
+     - -404.0 ps
+     - -74,289 ps
+     - -
+     - -
+     - -
+     - 6,075 um2 before repair
