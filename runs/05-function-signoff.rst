@@ -18,7 +18,7 @@ partition tested where it stands as ``dut.u_partition_0``. Coverage and mutants 
      - 7 of 7 runs, about 32 s
      - 100% of 988
      - 100% of 382
-     - 29 of 30 (bar 26)
+     - 30 of 30 (bar 26)
      - 15 of 20 (bar 14)
    * - ``ldpc_partition``
      - 7 of 7 runs, about 37 s
@@ -27,9 +27,12 @@ partition tested where it stands as ``dut.u_partition_0``. Coverage and mutants 
      - 26 of 30 (bar 26)
      - 16 of 20 (bar 14)
 
-The workload run prints ``FIGURE block_cycles 42998``, against 42,997 from the model's schedule.
+The workload run prints ``FIGURE block_cycles 42998``, against 42,997 from the model's schedule. The mutant figures
+are those of a rehearsal of ``.ci/run`` on a clean clone of the final RTL, which took 29 minutes with its three long
+parts side by side (the top's mutants alone 27 minutes). Coverage is from the bench's own runs before the last top
+RTL change.
 
-Survivors, each listed as a weakness of the bench: at the top, three column-flag faults confined to one partition
+Survivors of the earlier draw, each listed as a weakness of the bench: at the top, three column-flag faults confined to one partition
 instance (the ``flag`` block fails only in partition 1, and a block for each partition would add about 90,000 bench
 cycles), a flag reset value, a power-saving enable and an unused RAM read that change no output; in the partition,
 an unused RAM read, ``first_pass`` (the top already sends a zero extrinsic), a rotator bit, a slot field and reset
