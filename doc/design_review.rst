@@ -1,12 +1,12 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work by readers who had only the requirements and the plan.
-Each reader hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode
-changes, budgets) and reported only faults shown by a worked case. The plan was fixed before the specification
-was written. The specification in the project's plan was then reviewed the same way, by a reader who had only the
-requirements, the specification and the interface document (rows 12 to 25). When the first netlists tripled the
-planned cell area and the outlines grew, the changed floorplan and budgets were reviewed again (rows 26 to 34).
+The architecture plan was reviewed before any design work, with only the requirements and the plan as input.
+Each pass hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
+budgets) and reported only faults shown by a worked case. The plan was fixed before the specification was written.
+The specification was then reviewed the same way, by a separate pass given only the requirements, the specification
+and the interface document (rows 12 to 25). When the first netlists tripled the planned cell area and the outlines
+grew, the changed floorplan and budgets were reviewed again (rows 26 to 34).
 
 Every row names the test or run that covers it. A model test is a pytest case under ``tests/model``. A bench run
 is a run of the top-level testbench, named by its plusargs.
