@@ -42,7 +42,8 @@ early-partition: flow-ci
 	signoff run signoff/ldpc_partition.toml -j $(THREADS) --early build/ci/ldpc_partition/place.odb \
 		--out build/signoff/early/ldpc_partition
 
-early-top:
+# The top's synthesis shares build/ci/tech with the CI flow, so it waits for it
+early-top: flow-ci
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=build/ci top-synth
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --early build/ci/ldpc_top/synth.v \
 		--out build/signoff/early/ldpc_top

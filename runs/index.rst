@@ -70,3 +70,12 @@ that the run did not reach the stage that gives the figure.
      - -
      - -
      - 6,075 um2 before repair
+   * - 07 reworked RTL
+     - top
+     - detailed placement
+     - -75.9 ps
+     - -400 ps
+     - -
+     - -
+     - -
+     - 6,075 um2 before repair

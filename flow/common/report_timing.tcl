@@ -14,9 +14,10 @@ estimate_parasitics -placement
 
 # OpenSTA passes no edge through a clock gate whose test enable is held high, which would leave every register
 # behind one untimed in shift mode. Here scan_en is released instead, so shift mode times the functional paths
-# as well as the scan paths at the shift period.
+# as well as the scan paths at the shift period. The paths from scan_en itself are left to sign-off.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # SUMMARY

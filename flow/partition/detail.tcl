@@ -5,8 +5,10 @@ set out $::env(OUT_DIR)
 read_libraries ss
 read_db $::env(IN_DB)
 read_constraints constraints/$design.func.sdc
-# Repair sees scan_en as a signal, so that its buffer tree and the shift paths are built too
+# Repair sees scan_en as a signal, so that its buffer tree and the shift paths are built too. scan_en changes
+# only between modes, so its own paths are left to sign-off, which holds it by case analysis.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $tech/layer_rc.tcl
 set_dont_use_cells
 set_routing_layers -signal M2-M6 -clock M2-M6

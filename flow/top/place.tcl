@@ -8,8 +8,10 @@ foreach lib $::env(BLOCK_LIBS) {
 }
 read_db $::env(IN_DB)
 read_constraints constraints/$design.func.sdc
+
 # Repair sees scan_en as a signal, so that its buffer tree and the shift paths are built too
 unset_case_analysis [get_ports scan_en]
+
 # The raw resets are bounded by set_max_delay alone, and the partitions' scan outputs are tied off until the
 # chains are stitched
 check_constraints {
@@ -17,6 +19,10 @@ check_constraints {
   {{input ports missing set_input_delay} fabric_rst_n}
   {{unconstrained endpoints} scan_out*}
 }
+
+# scan_en changes only between modes, so its own paths are left to sign-off, which holds it by case analysis
+set_false_path -from [get_ports scan_en]
+
 source $tech/layer_rc.tcl
 set_dont_use_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
