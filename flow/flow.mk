@@ -175,14 +175,15 @@ flow-ci:
 
 # AFTER PLACEMENT
 # The same stage scripts serve both levels: scan stitching, clock tree, global route, detailed route, and fill
-# with the final database, DEF, netlist and GDS. $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS). The
-# extra inputs are the partition's hand-off views at the top, which its scan stage reads too.
+# with the final database, DEF, netlist and GDS. $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,
+# SCAN_SCRIPT). The extra inputs are the partition's hand-off views at the top, which its scan stage reads too. The
+# top's scan script runs the common one and then leads the links across the partition row through a gap.
 define post_stages
-$(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl FORCE
+$(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
 
 $(1)/scan.odb: $(1)/scan.key | $(1)/detail.odb $(5)
-	$$(call stage,$(1),scan,$(3) DESIGN=$(2) IN_DB=$(1)/detail.odb $$(OPENROAD) flow/common/scan.tcl)
+	$$(call stage,$(1),scan,$(3) DESIGN=$(2) IN_DB=$(1)/detail.odb $$(OPENROAD) $(or $(6),flow/common/scan.tcl))
 
 $(1)/cts.key: $(1)/scan.key $(4) flow/common/cts.tcl flow/common/endpoints.tcl constraints/$(2).func.sdc FORCE
 	$$(update_key)
@@ -218,7 +219,8 @@ PART_POST_ENV := $(PART_ENV)
 TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
-$(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF)))
+$(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
+	flow/top/scan.tcl))
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
 	$(call stage,$(PART_DIR),gds,flow/common/gds.sh ldpc_partition $(PART_DIR) $(TECH_DIR))
