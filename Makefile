@@ -49,13 +49,20 @@ early-top: flow-ci
 		--out build/signoff/early/ldpc_top
 
 # FULL SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks. Every
-# step runs even when one before it fails, and the target fails if any did.
+# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks. The
+# partition's sign-off run goes on beside the top's flow (its output in build/signoff/ldpc_partition.log, shown
+# when both have ended). A flow stage that fails stops the target; a sign-off run or check that fails does not, and
+# the target fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory partition-handoff || exit 1; \
-	signoff run signoff/ldpc_partition.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory top-gds || exit 1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/ldpc_partition.toml -j $(THREADS) > build/signoff/ldpc_partition.log 2>&1 & partition=$$!; \
+	top=0; \
+	$(MAKE) --no-print-directory top-gds || top=1; \
+	wait $$partition || status=1; \
+	cat build/signoff/ldpc_partition.log; \
+	if [ $$top = 1 ]; then exit 1; fi; \
 	signoff run signoff/ldpc_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
