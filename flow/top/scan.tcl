@@ -5,12 +5,12 @@ source flow/common/scan.tcl
 
 # LINKS ACROSS THE PARTITION ROW
 # The stitch walks one clock net's flops after another, so a link can join a flop of the south band to one of the
-# crossbar band straight across a partition, where the partition's own wiring leaves no track free. In run 13 two
-# such links made 638 of the 670 overflowing tracks of a global route probe, and ten extra iterations did not move
-# them into a channel. Each net is therefore checked: a load on the far side of the row from its driver, with no
-# gap (channel or pass-through column) inside the span between them, is driven through two buffers at the south
-# and north mouths of the nearest gap. Functional nets are checked by the same rule, and every net led round is
-# listed in reports/scan_links.txt.
+# crossbar band straight across a partition. In run 13 two such links made 638 of the 670 overflowing tracks of a
+# global route probe, and ten extra iterations did not move them into a channel. A scan load on the far side of
+# the row from its net's driver, with no gap (channel or pass-through column) inside the span between them, is
+# therefore driven through two buffers at the south and north mouths of the nearest gap. Functional nets across
+# the row routed in that probe, and led round they made the worst path after the tree (-17.4 ps at SS on the
+# partition's early views), so they are left alone. Every net led round is listed in reports/scan_links.txt.
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ldpc_partition"} {
@@ -75,6 +75,28 @@ proc nearest_gap {x1 x2} {
   return $best
 }
 
+# A scan load is a scan input, or a buffer that only drives scan loads
+proc scan_load {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+  }
+  if {![string match BUF* $master]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![scan_load $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set mouth_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set crossings {}
 foreach net [$block getNets] {
@@ -114,7 +136,7 @@ foreach net [$block getNets] {
     if {$side eq "none" || $side eq $driver_side} {
       continue
     }
-    if {![gap_in_span [expr {min($dx, $lx)}] [expr {max($dx, $lx)}]]} {
+    if {![gap_in_span [expr {min($dx, $lx)}] [expr {max($dx, $lx)}]] && [scan_load $iterm]} {
       lappend far [list $iterm $lx]
     }
   }
