@@ -100,17 +100,34 @@ puts $report [format "latest branch %.1f ps, %d delay stages ahead of the regist
     $latest $tree_stages $register_arrival $partition_target]
 
 # DELAY STAGES
-# Stages go in one at a time at the branch's start, while the pin is early by more than half a stage. They are
-# legalized with the rest of the tree's repair.
+# Stages go in one at a time at the branch's start, and a stage that leaves the pin further from its target than
+# before comes out again. The first stage had been kept whenever the pin was 4 ps early, and at about 47 ps a stage
+# put two partitions 42 and 45 ps late (early-view probe of the frozen RTL). The last stage's size is then chosen
+# for the arrival nearest the target. They are legalized with the rest of the tree's repair.
+set stage_masters {}
+foreach size {2 3 4 5} {
+  lappend stage_masters [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+}
+proc remove_stage {stage start_net} {
+  set output [[$stage findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $stage} {
+      $load disconnect
+      $load connect $start_net
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
 foreach branch $branches {
   lassign $branch iterm start_net repeaters
   set name [[$iterm getInst] getName]
-  set first_arrival [pin_arrival $iterm]
   set stages 0
+  set last_stage ""
   while {$stages < 40} {
-    set arrival [pin_arrival $iterm]
-    set stage_delay [expr {$stages ? ($arrival - $first_arrival) / $stages : 0.0}]
-    if {$partition_target - $arrival < max(4.0, $stage_delay / 2)} {
+    set miss [expr {abs($partition_target - [pin_arrival $iterm])}]
+    if {$miss < 4.0} {
       break
     }
     incr stages
@@ -120,6 +137,28 @@ foreach branch $branches {
       $load disconnect
       $load connect $net
     }
+    estimate_parasitics -placement
+    if {abs($partition_target - [pin_arrival $iterm]) >= $miss} {
+      remove_stage [$block findInst ${name}_branch_delay_$stages] $start_net
+      incr stages -1
+      estimate_parasitics -placement
+      break
+    }
+    set last_stage [$block findInst ${name}_branch_delay_$stages]
+  }
+  if {$last_stage ne ""} {
+    set best_master [$last_stage getMaster]
+    set best_miss [expr {abs($partition_target - [pin_arrival $iterm])}]
+    foreach master $stage_masters {
+      $last_stage swapMaster $master
+      estimate_parasitics -placement
+      set miss [expr {abs($partition_target - [pin_arrival $iterm])}]
+      if {$miss < $best_miss} {
+        set best_master $master
+        set best_miss $miss
+      }
+    }
+    $last_stage swapMaster $best_master
     estimate_parasitics -placement
   }
   puts $report [format "%s: branch of %d repeaters and %d delay stages, arrival %.1f ps" $name $repeaters \
