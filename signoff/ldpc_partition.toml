@@ -37,8 +37,9 @@ output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The partition alone, every row-pass extrinsic of partition 0 against the model
+# The partition alone, with every result word of partition 0 against the model and last column passes that each leave
+# one check odd in one column codeword
 [[extra_bench]]
 top = "ldpc_partition_tb"
 files = ["tb/ldpc_partition_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+test=check_flag +seed=1"]

@@ -14,6 +14,7 @@ module ldpc_partition_tb;
   localparam logic [15:0] LLR_TABLE = 16'h97E2;
   localparam int NOISY = 0;
   localparam int SYNDROME = 1;
+  localparam int PATTERN = 2;
 
   // CLOCK, RESET AND PORTS
   logic core_clk = 1'b0;
@@ -77,11 +78,13 @@ module ldpc_partition_tb;
   longint core_cycle = 0;
   int error_count = 0;
   string first_error = "";
-  string pass_name = "";
+  string pass_name = "power-on";
   bit pass_column = 1'b0;
   bit pass_first = 1'b0;
   bit pass_last = 1'b0;
   int pass_block = NOISY;
+  logic [255:0] result_before = '0;
+  logic [1:0] reset_history = 2'b00;
 
   // VECTORS
   logic [255:0] soft_image [2 * SOFT_BEATS];
@@ -93,6 +96,11 @@ module ldpc_partition_tb;
   int results = 0;
   int wrong_words = 0;
   int wrong_values = 0;
+
+  // A block of zeros in which one column codeword, at bit odd_lane of segment odd_segment, holds the rows of odd_word
+  int odd_segment = 0;
+  int odd_lane = 0;
+  logic [63:0] odd_word = '0;
 
   // Requests in the order of the edges that sampled them
   logic request_valid [$];
@@ -133,6 +141,56 @@ module ldpc_partition_tb;
     end
   endtask
 
+  function automatic logic [63:0] pattern_word(input int row, input int segment);
+    return segment == odd_segment ? 64'(odd_word[row]) << odd_lane : 64'd0;
+  endfunction
+
+  // Rows of a column codeword whose only odd check is the given one, from the check rows brought to echelon form
+  function automatic logic [63:0] odd_check_rows(input int check);
+    logic [63:0] rows [24];
+    logic [23:0] sums [24];
+    int pivot [24];
+    int rank;
+    int found;
+    logic [63:0] word;
+    for (int row_check = 0; row_check < 24; row_check++) begin
+      rows[row_check] = '0;
+      for (int edge_index = 0; edge_index < 8; edge_index++)
+        rows[row_check][COLUMN_CHECK_ROW[row_check][edge_index]] = 1'b1;
+      sums[row_check] = 24'(1) << row_check;
+    end
+    rank = 0;
+    for (int column = 0; column < 64 && rank < 24; column++) begin
+      found = -1;
+      for (int candidate = rank; candidate < 24; candidate++)
+        if (found < 0 && rows[candidate][column]) found = candidate;
+      if (found < 0) continue;
+      {rows[rank], rows[found]} = {rows[found], rows[rank]};
+      {sums[rank], sums[found]} = {sums[found], sums[rank]};
+      for (int other = 0; other < 24; other++)
+        if (other != rank && rows[other][column]) begin
+          rows[other] ^= rows[rank];
+          sums[other] ^= sums[rank];
+        end
+      pivot[rank] = column;
+      rank++;
+    end
+    word = '0;
+    for (int index = 0; index < rank; index++)
+      if (sums[index][check]) word[pivot[index]] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic logic [23:0] check_parities(input logic [63:0] word);
+    logic [23:0] parities;
+    for (int check = 0; check < 24; check++) begin
+      parities[check] = 1'b0;
+      for (int edge_index = 0; edge_index < 8; edge_index++)
+        parities[check] ^= word[COLUMN_CHECK_ROW[check][edge_index]];
+    end
+    return parities;
+  endfunction
+
   // A word of the partition's codewords: rows 4k + p in a row pass, segments 4g + p in a column pass
   function automatic bit ours(input logic [5:0] row, input logic [5:0] segment);
     return segment < 6'd48 && (pass_column ? segment[1:0] == ctl_index : row[1:0] == ctl_index);
@@ -165,6 +223,13 @@ module ldpc_partition_tb;
       fail($sformatf("%s: fetch of row %0d, segment %0d is not a word of the partition", pass_name, fetch_row,
                      fetch_segment));
     if (core_rst_n && result_valid) check_result();
+
+    // result_data moves only with a result word. A capture already under way may land at the first edge of a
+    // core reset, never at a later one.
+    if (core_cycle > 2 && !result_valid && result_data != result_before && reset_history != 2'b01)
+      fail($sformatf("%s: result_data changed with result_valid at 0", pass_name));
+    result_before = result_data;
+    reset_history = {reset_history[0], !core_rst_n};
   end
 
   always @(negedge core_clk) begin
@@ -177,8 +242,14 @@ module ldpc_partition_tb;
       row = request_row[0];
       segment = request_segment[0];
       prior_valid = 1'b1;
-      prior_soft = soft_image[pass_block * SOFT_BEATS + 24 * row + segment / 2][128 * (segment % 2) +: 128];
-      if (!pass_first) prior_extrinsic = incoming_image[48 * row + segment];
+      if (pass_block == PATTERN) begin
+        for (int position = 0; position < 64; position++)
+          prior_soft[2 * position +: 2] = {1'b1, pattern_word(row, segment)[position]};
+        prior_extrinsic = '0;
+      end else begin
+        prior_soft = soft_image[pass_block * SOFT_BEATS + 24 * row + segment / 2][128 * (segment % 2) +: 128];
+        if (!pass_first) prior_extrinsic = incoming_image[48 * row + segment];
+      end
     end
   end
 
@@ -196,7 +267,10 @@ module ldpc_partition_tb;
                                           result_segment));
     result_seen[word] = 1'b1;
     results++;
-    if (pass_last) begin
+    if (pass_last && pass_block == PATTERN) begin
+      expected = {192'd0, pattern_word(result_row, result_segment)};
+      decided[word] = result_data[63:0];
+    end else if (pass_last) begin
       expected = {192'd0, hard_image[12 * result_row + result_segment / 4][64 * (result_segment % 4) +: 64]};
       decided[word] = result_data[63:0];
     end else begin
@@ -232,10 +306,9 @@ module ldpc_partition_tb;
 
   // PASSES
   // A first row pass drives random extrinsics, which ctl_first must turn into zeros. ctl_first and ctl_last change
-  // after the start pulse, since they are sampled with it.
-  task automatic run_pass(input string name, input int block, input bit column, input bit first, input bit last);
-    longint start;
-    bit expected_ok;
+  // after the start pulse, since they are sampled with it. The flag that does not apply to a pass is driven high,
+  // and the pass must ignore it.
+  task automatic start_pass(input string name, input int block, input bit column, input bit first, input bit last);
     @(negedge core_clk);
     pass_name = name;
     pass_block = block;
@@ -249,12 +322,18 @@ module ldpc_partition_tb;
     if (status_busy) fail($sformatf("%s: status_busy is 1 before the pass starts", name));
     ctl_start = 1'b1;
     ctl_column = column;
-    ctl_first = first;
-    ctl_last = last;
+    ctl_first = column ? 1'b1 : first;
+    ctl_last = column ? last : 1'b1;
     @(negedge core_clk);
     ctl_start = 1'b0;
     ctl_first = $urandom_range(1);
     ctl_last = $urandom_range(1);
+  endtask
+
+  task automatic run_pass(input string name, input int block, input bit column, input bit first, input bit last);
+    longint start;
+    bit expected_ok;
+    start_pass(name, block, column, first, last);
     start = core_cycle;
     while (!status_done) begin
       @(negedge core_clk);
@@ -271,29 +350,62 @@ module ldpc_partition_tb;
       fail($sformatf("%s: status_check_ok is %b, expected %b", name, status_check_ok, expected_ok));
     if (block == SYNDROME && last && !expected_ok)
       fail($sformatf("%s: the model's decisions do not satisfy every column check", name));
+    if (block == PATTERN && expected_ok)
+      fail($sformatf("%s: the decisions satisfy every column check", name));
     repeat (3) @(negedge core_clk);
   endtask
 
-  // RUN
+  // A core reset while result words leave. The words before it are checked as in a whole pass, and the
+  // partition must be idle once the reset has ended.
+  task automatic cut_pass(input string name, input int block, input bit column, input bit first, input bit last,
+                          input int words);
+    longint start;
+    start_pass(name, block, column, first, last);
+    start = core_cycle;
+    while (results < words) begin
+      @(negedge core_clk);
+      if (core_cycle - start > PASS_LIMIT) begin
+        fail($sformatf("%s: %0d result words in %0d cycles", name, results, PASS_LIMIT));
+        finish_run();
+      end
+    end
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (status_busy || status_done || fetch_valid || result_valid)
+      fail($sformatf("%s: busy %b, done %b, fetch_valid %b, result_valid %b after the core reset", name, status_busy,
+                     status_done, fetch_valid, result_valid));
+    $display("%s: core reset after %0d result words", name, results);
+    repeat (3) @(negedge core_clk);
+  endtask
+
+  // A last column pass whose decisions fail the given check in one codeword alone. Every other codeword is zero.
+  // Priors of +7 and -7 with no extrinsic leave every decision as it was read.
+  task automatic run_odd_check(input int segment, input int lane, input int check);
+    odd_segment = segment;
+    odd_lane = lane;
+    odd_word = odd_check_rows(check);
+    if (check_parities(odd_word) != 24'(1) << check)
+      fail($sformatf("rows %h fail checks %h, not check %0d alone", odd_word, check_parities(odd_word), check));
+    run_pass($sformatf("last column pass with check %0d odd in bit %0d of segment %0d", check, lane, segment), PATTERN,
+             1'b1, 1'b0, 1'b1);
+  endtask
+
+  // RUNS
   // Partition 0 alone, every result word against the model: the noisy block's row pass 1, column pass 1 and row
   // pass 2, its column pass 1 again as the last pass, and the syndrome block's last column pass. 47 of the 48
-  // segments have three different layer shifts, so a bit's three final row messages come from three lanes.
-  initial begin : scenario
-    int seed;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+  // segments have three different layer shifts, so a bit's three final row messages come from three lanes. Row
+  // pass 1 is first cut by a core reset in the middle of its third codeword's results.
+  task automatic run_model_passes();
     for (int beat = 0; beat < 2 * SOFT_BEATS; beat++) soft_image[beat] = UNLOADED;
     $readmemh("tests/cases/noisy.soft.hex", soft_image, 0, SOFT_BEATS - 1);
     $readmemh("tests/cases/syndrome.soft.hex", soft_image, SOFT_BEATS, 2 * SOFT_BEATS - 1);
     if (soft_image[SOFT_BEATS - 1] == UNLOADED || soft_image[2 * SOFT_BEATS - 1] == UNLOADED)
       fail("a soft-input file is short");
 
-    repeat (4) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (4) @(negedge core_clk);
-
     read_words("tests/cases/noisy.row1.hex", 1'b0);
+    cut_pass("noisy row pass 1 cut by a core reset", NOISY, 1'b0, 1'b1, 1'b0, 100);
     run_pass("noisy row pass 1", NOISY, 1'b0, 1'b1, 1'b0);
     read_words("tests/cases/noisy.row1.hex", 1'b1);
     read_words("tests/cases/noisy.column1.hex", 1'b0);
@@ -307,6 +419,30 @@ module ldpc_partition_tb;
     read_words("tests/cases/syndrome.row1.hex", 1'b1);
     read_hard("tests/cases/syndrome.r1.hard.hex");
     run_pass("syndrome column pass 1 as the last", SYNDROME, 1'b1, 1'b0, 1'b1);
+  endtask
+
+  // The flag must see a single odd check, whichever lane and check it falls on, and a pass can show only one.
+  // Check c is made odd in lane 23c + 12 (mod 64), a different lane for each check.
+  task automatic run_check_flag();
+    for (int check = 0; check < 24; check++) run_odd_check(4 * (check % 12), (23 * check + 12) % 64, check);
+  endtask
+
+  initial begin : scenario
+    string test_name;
+    int seed;
+    test_name = "";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    case (test_name)
+      "": run_model_passes();
+      "check_flag": run_check_flag();
+      default: fail($sformatf("unknown run +test=%s", test_name));
+    endcase
     finish_run();
   end
 
