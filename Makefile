@@ -57,13 +57,13 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory partition-handoff || exit 1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/ldpc_partition.toml -j $(THREADS) > build/signoff/ldpc_partition.log 2>&1 & partition=$$!; \
+	signoff run signoff/ldpc_partition.toml -j $(THREADS) --record > build/signoff/ldpc_partition.log 2>&1 & partition=$$!; \
 	top=0; \
 	$(MAKE) --no-print-directory top-gds || top=1; \
 	wait $$partition || status=1; \
 	cat build/signoff/ldpc_partition.log; \
 	if [ $$top = 1 ]; then exit 1; fi; \
-	signoff run signoff/ldpc_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
