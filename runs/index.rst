@@ -142,3 +142,21 @@ that the run did not reach the stage that gives the figure.
      - 0
      - -
      - -
+   * - 15 first make signoff
+     - partition
+     - sign-off
+     - +37.3 ps
+     - 0
+     - +6.4 ps SS, +1.6 ps FF
+     - 0
+     - 0
+     - 11,816 um2
+   * - 15 first make signoff
+     - top
+     - clock tree
+     - -17.6 ps
+     - -
+     - +26.4 ps SS, +5.0 ps FF
+     - -
+     - -
+     - -
