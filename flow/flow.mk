@@ -176,8 +176,9 @@ flow-ci:
 # AFTER PLACEMENT
 # The same stage scripts serve both levels: scan stitching, clock tree, global route, detailed route, and fill
 # with the final database, DEF, netlist and GDS. $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,
-# SCAN_SCRIPT). The extra inputs are the partition's hand-off views at the top, which its scan stage reads too. The
-# top's scan script runs the common one and then leads the links across the partition row through a gap.
+# SCAN_SCRIPT,GRT_SCRIPT). The extra inputs are the partition's hand-off views at the top, which its scan stage reads
+# too. The top's scan script runs the common one and then leads the links across the partition row through a gap,
+# and its global route stops after 25 congestion iterations.
 define post_stages
 $(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
@@ -191,11 +192,11 @@ $(1)/cts.key: $(1)/scan.key $(4) flow/common/cts.tcl flow/common/endpoints.tcl c
 $(1)/cts.odb: $(1)/cts.key | $(1)/scan.odb $(5)
 	$$(call stage,$(1),cts,$(3) DESIGN=$(2) IN_DB=$(1)/scan.odb $$(OPENROAD) flow/common/cts.tcl)
 
-$(1)/grt.key: $(1)/cts.key flow/common/grt.tcl FORCE
+$(1)/grt.key: $(1)/cts.key flow/common/grt.tcl $(7) FORCE
 	$$(update_key)
 
 $(1)/grt.odb: $(1)/grt.key | $(1)/cts.odb
-	$$(call stage,$(1),grt,$(3) DESIGN=$(2) IN_DB=$(1)/cts.odb $$(OPENROAD) flow/common/grt.tcl)
+	$$(call stage,$(1),grt,$(3) DESIGN=$(2) IN_DB=$(1)/cts.odb $$(OPENROAD) $(or $(7),flow/common/grt.tcl))
 
 $(1)/route.key: $(1)/grt.key flow/common/route.tcl FORCE
 	$$(update_key)
@@ -220,7 +221,7 @@ TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
 $(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
-	flow/top/scan.tcl))
+	flow/top/scan.tcl,flow/top/grt.tcl))
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
 	$(call stage,$(PART_DIR),gds,flow/common/gds.sh ldpc_partition $(PART_DIR) $(TECH_DIR))

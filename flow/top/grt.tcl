@@ -1,0 +1,62 @@
+source flow/common/setup.tcl
+source flow/common/level.tcl
+
+read_corners
+read_db $::env(IN_DB)
+read_built_constraints $design
+source $tech/layer_rc.tcl
+set_dont_use_cells
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# GLOBAL ROUTE
+# A quarter of every layer's capacity is kept back for the detailed router's pin access and vias, and less on M4
+# to M7, which carry the crossbar and pass-through wires and few pins. The congestion iterations take about four
+# minutes each here. In a probe of the frozen RTL the overflow fell from 17,217 tracks to 95 in 12 iterations and
+# to 13 in 24, each one track over at the north edge of partition 1, so the route stops after 25 and leaves what
+# remains to the detailed router. The overflow left is written to reports/grt_overflow.txt.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 25 -allow_congestion -congestion_report_file $out/reports/grt_congestion.rpt \
+    -verbose
+estimate_parasitics -global_routing
+report_corners grt_before_repair $out/reports/grt_before_repair.txt
+
+# REPAIR
+# Each repair is legalized and its nets routed again incrementally
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $stage_margin(grt)
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corners grt $out/reports/grt.txt
+source flow/common/endpoints.tcl
+write_endpoints $out/reports/grt.endpoints.tsv
+
+set channel [open $out/reports/grt_overflow.txt w]
+foreach report {grt_congestion grt_congestion_design grt_congestion_timing} {
+  set overflow "no report"
+  if {[file exists $out/reports/$report.rpt]} {
+    set overflow 0
+    set text [read [set file [open $out/reports/$report.rpt]]]
+    close $file
+    foreach {match tracks} [regexp -all -inline {overflow:([0-9]+)} $text] {
+      incr overflow $tracks
+    }
+  }
+  puts $channel "$report $overflow"
+}
+close $channel
+
+write_db $out/grt.odb
