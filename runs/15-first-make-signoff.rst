@@ -130,3 +130,20 @@ showed the overflow falling from 17,217 tracks before the first iteration to 6,1
 13 after 3, 6, 9, 12, 15, 18, 21 and 24 iterations, the last thirteen each one track over at the north edge of
 partition 1 (x = 308 to 326 um, y = 301 to 340 um). The flow's 100 iterations would take over six hours if the
 overflow does not reach zero.
+
+Partition sign-off with the figures recorded
+--------------------------------------------
+
+The partition was run again with ``--record`` once the bench had gained its mutant checks and the pending rows
+were updated (commit 4e2b4ae and after, six jobs, 72 minutes)::
+
+   OPEN  electrical   12 of 13 items passed, 1294 s
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: core_rst_n, ctl_start [open: ...]
+   OPEN  ir           0 of 2 items passed, 3275 s
+   PASS  mutants      2 of 2 items passed, 4333 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ldpc_partition (not signed off): 25 passed; open: ir, electrical
+
+Mutants now reach 96.7% of all and 90.0% of control mutants (the partition's own bench alone 83.3% and 75.0%, as
+the top bench binds at a release). All runs of the bench took 58 s together. Timing, layout and IR figures are
+those of the first run, since the layout is the same.
