@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at the slow corner with the run's own parasitics. A dash means
-that the run did not reach the stage that gives the figure.
+that the run did not reach the stage that gives the figure. ``runs/signoff.csv`` holds each level's main figures
+as the sign-off command wrote them with ``--record`` (``make signoff``), against which later runs are checked.
 
 .. list-table::
    :header-rows: 1
