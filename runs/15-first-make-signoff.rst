@@ -129,7 +129,16 @@ The global route's congestion iterations took about four minutes each. A probe o
 showed the overflow falling from 17,217 tracks before the first iteration to 6,135, 754, 523, 95, 33, 26, 16 and
 13 after 3, 6, 9, 12, 15, 18, 21 and 24 iterations, the last thirteen each one track over at the north edge of
 partition 1 (x = 308 to 326 um, y = 301 to 340 um). The flow's 100 iterations would take over six hours if the
-overflow does not reach zero.
+overflow does not reach zero, so make signoff's global route was stopped after 17 iterations and 72 minutes, and
+the top now stops after 25 iterations and leaves the overflow to the detailed router (``flow/top/grt.tcl``). That
+route was started on the same tree; its iterations took three to seven minutes each beside the other runs.
+
+What was not run
+----------------
+
+The top's detailed route, fill, GDS and sign-off run, and with them flat timing, the top's IR drop at the macro
+powers with the M9 feed points, its figures and its correlation. The make signoff run ended with the top's flow
+stopped, so its own checks did not run either.
 
 Partition sign-off with the figures recorded
 --------------------------------------------
