@@ -131,7 +131,16 @@ showed the overflow falling from 17,217 tracks before the first iteration to 6,1
 partition 1 (x = 308 to 326 um, y = 301 to 340 um). The flow's 100 iterations would take over six hours if the
 overflow does not reach zero, so make signoff's global route was stopped after 17 iterations and 72 minutes, and
 the top now stops after 25 iterations and leaves the overflow to the detailed router (``flow/top/grt.tcl``). That
-route was started on the same tree; its iterations took three to seven minutes each beside the other runs.
+route was started on the same tree; its iterations took three to seven minutes each beside the other runs, and
+after 25 of them (2 h 20 min) five tracks overflowed (three on M2, two on M4)::
+
+   Total         25527518       4727073           18.52%             2 /  0 /  5
+   grt_before_repair ss: setup WNS -356.5 ps, hold WNS -179.4 ps
+   grt_before_repair ff: setup WNS 20.3 ps, hold WNS -242.2 ps
+
+Timing on the global route's parasitics fell far below the tree's estimate (setup -17.6 ps at SS, hold +5.0 ps at
+FF), which points at wires that the route sent much further than placement reckoned, not at single paths. Its
+repair was still running when the session ended, so neither the repaired figures nor the worst paths were read.
 
 What was not run
 ----------------
