@@ -139,8 +139,8 @@ after 25 of them (2 h 20 min) five tracks overflowed (three on M2, two on M4)::
    grt_before_repair ff: setup WNS 20.3 ps, hold WNS -242.2 ps
 
 Timing on the global route's parasitics fell far below the tree's estimate (setup -17.6 ps at SS, hold +5.0 ps at
-FF), which points at wires that the route sent much further than placement reckoned, not at single paths. Its
-repair was still running when the session ended, so neither the repaired figures nor the worst paths were read.
+FF). Its repair was still running when the session ended, so neither the repaired figures nor the worst paths, and
+so not the cause, were read.
 
 What was not run
 ----------------
