@@ -207,7 +207,7 @@ $(1)/route.key: $(1)/grt.key flow/common/route.tcl FORCE
 $(1)/route.odb: $(1)/route.key | $(1)/grt.odb
 	$$(call stage,$(1),route,$(3) DESIGN=$(2) IN_DB=$(1)/grt.odb $$(OPENROAD) flow/common/route.tcl)
 
-$(1)/eco.key: $(1)/route.key flow/common/eco.tcl FORCE
+$(1)/eco.key: $(1)/route.key flow/common/eco.tcl flow/common/eco_clock.tcl flow/common/eco_setup.tcl FORCE
 	$$(update_key)
 
 $(1)/eco.odb: $(1)/eco.key | $(1)/route.odb $(5)

@@ -1,29 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/level.tcl
-
-# Extraction rewrites the wires that it reads, and on the partition's route.odb it dropped all 144,161 patch
-# shapes. It runs in a session of its own on the written database, and this session reads its SPEF. A script on
-# openroad's standard input goes on after an error and exits with 0, so the script exits with 1 itself.
-proc extract_spef {db spef} {
-  file delete $spef
-  set script "if {\[catch {
-    read_db $db
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-  } error\]} {
-    puts stderr \$error
-    exit 1
-  }
-  "
-  exec openroad -exit -no_init -threads $::env(FLOW_THREADS) << $script >@ stdout 2>@ stderr
-  if {![file exists $spef]} {
-    error "extraction of $db wrote no $spef"
-  }
-  foreach corner {ss tt ff} {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/common/eco_setup.tcl
 
 # Setup and hold at each corner, in ps
 proc write_slack {stage channel} {
@@ -61,32 +38,27 @@ proc net_pins {} {
   return $pins
 }
 
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# CORNERS
-# All three corners, since sign-off judges hold at TT as well as at FF
-define_corners ss tt ff
-foreach corner {ss tt ff} {
-  foreach lib [read_list $tech/libs.$corner] {
-    read_liberty -corner $corner $lib
-  }
-  if {[info exists ::env(BLOCK_VIEWS)]} {
-    read_liberty -corner $corner $::env(BLOCK_VIEWS)/ldpc_partition.$corner.lib
-  }
-}
-read_db $::env(IN_DB)
-set block [ord::get_db_block]
+# CLOCK NET SLEW
+# A session of its own routes again the clock nets whose loads come near the slew limit, and writes
+# eco_clock.odb when it changed any. The timing repair starts from that database, extracted again.
 file mkdir $out/reports
+file delete $out/eco_clock.odb
+exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/common/eco_clock.tcl >@ stdout 2>@ stderr
+set in_db [expr {[file exists $out/eco_clock.odb] ? "$out/eco_clock.odb" : $::env(IN_DB)}]
+read_eco_corners
+read_db $in_db
+set block [ord::get_db_block]
 set report [open $out/reports/eco.txt w]
+puts -nonewline $report [read [set file [open $out/reports/eco_clock.txt]]]
+close $file
 
 # PARASITICS
-# The SPEF is read ahead of the SDC, so that the port budgets count from the extracted clock arrivals
-extract_spef $::env(IN_DB) $out/route.spef
+# The SPEF is read ahead of the SDC, so that the port budgets count from the extracted clock arrivals. The
+# clock session extracted the routed database already.
+if {$in_db ne $::env(IN_DB)} {
+  extract_spef $in_db $out/route.spef
+}
+read_spefs $out/route.spef
 read_built_constraints $design
 source $tech/layer_rc.tcl
 set_dont_use_cells
@@ -168,33 +140,9 @@ puts $report $line
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-# Nets that kept their wires stay as they are, and the router connects the rest along their guides. A pin for
-# which the router finds no access point (DRT-1231) can lie on a net that repair did not touch: that net loses its
-# wires too, and the route runs again.
+# Nets that kept their wires stay as they are, and the router connects the rest along their guides
 if {[dict size $touched]} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 3 || ![llength $blocked]} {
-      error "detailed route: $message"
-    }
-    foreach {match pin} $blocked {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
-        error "detailed route: no pin $pin to clear"
-      }
-      puts "eco: $pin has no access point, [[$iterm getNet] getName] routed again"
-      destroy_wire [$iterm getNet]
-    }
-  }
+  route_unrouted_nets $out/reports/eco_drc.rpt
   set violations [detailed_route_num_drvs]
 } else {
   set violations 0
@@ -215,5 +163,8 @@ write_db $out/eco.odb
 
 # REPORTS
 extract_spef $out/eco.odb $out/eco.spef
+read_spefs $out/eco.spef
 write_slack eco $report
+lassign [lindex [clock_net_slews] 0] net slew pin
+puts $report [format "eco: worst clock slew %.1f ps at %s (limit %d ps)" $slew $pin $max_transition]
 close $report
