@@ -37,20 +37,44 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $stage_margin(grt)
 
 # HOLD
-# Hold is repaired on placement parasitics only. On the global route's, each buffer reroutes its nets over the
-# whole grid, and hold repairs of 3,463 and then 2,230 endpoints made no headway in 80 and 8 minutes. What the
-# route's parasitics still show is left to the ECO stage on the extracted route. The incremental route starts
-# ahead of the repair, or the legalizer crashes on the new nets.
+# Hold is repaired on the global route's parasitics, written out and read back as SPEF over the placement
+# estimate: the nets that the repair leaves alone keep the route's figures, and the nets that it makes or changes
+# are estimated from placement as it goes. A repair on the route's parasitics proper reroutes every new buffer's
+# nets over the whole grid (hold repairs of 3,463 and then 2,230 endpoints made no headway in 80 and 8 minutes),
+# and one on placement parasitics alone missed every FF hold miss of run 18's route (526 endpoints, -74.3 ps): the
+# clocks of the gated subtrees in the crossbar band and the SRAM tap nets arrive 50 to 130 ps later on the route's
+# parasitics than on the estimate. On run 18's grt.odb this repair read -74.6 ps at FF, as the route did, put in
+# 1,599 buffers in 105 s, and left hold at +15.0 ps (FF) and setup at -55.3 ps (SS) on that view. The incremental
+# route starts ahead of the repair, or the legalizer crashes on the new nets.
+estimate_parasitics -global_routing -spef_file $out/grt_hold.spef
 estimate_parasitics -placement
+foreach corner {ss ff} {
+  if {![file exists $out/grt_hold_$corner.spef]} {
+    error "estimate_parasitics wrote no $out/grt_hold_$corner.spef"
+  }
+  read_spef -corner $corner $out/grt_hold_$corner.spef
+}
+report_corners grt_hold_view $out/reports/grt_hold_view.txt
 global_route -start_incremental
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_hold.rpt
+file delete $out/grt_hold_ss.spef $out/grt_hold_ff.spef
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
+
+# SETUP AFTER THE SLEW REPAIR
+# The slew repair above looks at slew and load only. In run 18 it put buffers on 73 of the 77 partition-to-top
+# paths that missed setup on the route's parasitics (-24.4 ps after the setup repair, -70.2 ps at the end of the
+# stage), so setup is repaired once more on the route's parasitics. Hold buffers stay: buffer removal is skipped.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $stage_margin(grt) -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_setup.rpt
 global_connect
 check_placement -verbose
 
@@ -61,7 +85,8 @@ source flow/common/endpoints.tcl
 write_endpoints $out/reports/grt.endpoints.tsv
 
 set channel [open $out/reports/grt_overflow.txt w]
-foreach report {grt_congestion grt_congestion_design grt_congestion_hold grt_congestion_timing} {
+foreach report {grt_congestion grt_congestion_design grt_congestion_hold grt_congestion_timing \
+    grt_congestion_setup} {
   set overflow "no report"
   if {[file exists $out/reports/$report.rpt]} {
     set overflow 0
