@@ -1,14 +1,14 @@
 name,figure,value
 ldpc_partition,bench_block_cycles,42998
-ldpc_partition,cell_area_um2,11865.8
+ldpc_partition,cell_area_um2,11867.4
 ldpc_partition,core_area_um2,29225.3
 ldpc_partition,die_area_um2,29889.7
 ldpc_partition,excepted_endpoints,0
 ldpc_partition,exceptions,2
-ldpc_partition,hold_slack_ns,0.010078
+ldpc_partition,hold_slack_ns,0.009323
 ldpc_partition,period_ns,1.111
-ldpc_partition,power_mw,122.526
-ldpc_partition,setup_slack_ns,0.04153
+ldpc_partition,power_mw,122.518
+ldpc_partition,setup_slack_ns,0.042078
 ldpc_partition,synth_cells,73492
 ldpc_partition,timed_endpoints,49914
-ldpc_partition,wire_length_um,717599
+ldpc_partition,wire_length_um,717624
