@@ -197,3 +197,21 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - -
      - -
+   * - 19 partition clock route in the ECO
+     - partition
+     - sign-off (pass)
+     - +42.1 ps
+     - 0
+     - +9.3 ps FF
+     - 0
+     - 0
+     - 11,867 um2
+   * - 19 top trial on final views
+     - top
+     - detailed route (trial)
+     - -99.6 ps (global route)
+     - -2,137.4 ps (global route)
+     - -65.3 ps FF (global route)
+     - 0
+     - 0 (router)
+     - -
