@@ -108,16 +108,17 @@ both changes:
      - setup -216.7 ps SS, hold -61.2 ps FF
    * - first setup repair
      - -267.0 to +15.0 ps on its view
-     - (not read out)
+     - -353.2 to -116.9 ps on its view, 4 endpoints left
    * - hold repair
      - 2,709 buffers on placement parasitics
      - 3,108 endpoints at -60.9 ps FF on the SPEF view, 4,121 buffers, +15.0 ps on that view
    * - last setup repair
      - 286 endpoints, -256.8 to -31.9 ps on its view
-     - 895 endpoints from -488.5 ps; still at its first pass after 20 minutes when this record was written
+     - 895 endpoints, -488.5 to -240.1 ps on its view
    * - end of stage
      - setup -99.6 ps SS (25 endpoints, TNS -2,137.4 ps), hold -65.3 ps FF (442 endpoints), 6,646 s
-     - not reached in this session
+     - setup -245.9 ps SS (33 endpoints, TNS -1,855.0 ps), hold +24.0 ps SS and -11.0 ps FF (5 endpoints),
+       no overflow, 9,293 s
 
 We read the trial's end of stage. The 25 misses run from ``u_partition_3/result_row[0]`` into the write buffers
 of crossbar group 0 (``u_bank_crossbar.gen_buffer[0].entry_data``). The net behind them is the partition's
@@ -134,7 +135,11 @@ route, against about 400 ps for a link of 135 um), which is the open row on port
 design review.
 
 So the detours of the incremental route in the crossbar band, not the repair, set the stage's end, and more
-buffers on top of it (the main run's 4,121 hold buffers) make it worse. Fixes for the next pass, cheapest first:
+buffers on top of it (the main run's 4,121 hold buffers) make it worse. The SPEF view did its part for hold: FF
+hold at the stage's end is -11.0 ps on 5 endpoints, against -65.3 ps on 442 in the trial. Setup at the end is
+worse, -245.9 ps, all 33 misses again at crossbar group 0's write buffers, and the FF setup slack fell from
++189.0 to +65.2 ps under the hold buffers. The main build's detailed route started on this database at the end of
+the session; its ECO, which repairs on the extraction in a fresh session, is where these misses are taken on. Fixes for the next pass, cheapest first:
 
 - a setup check and repair in a session of its own after the stage, where the incremental route has no history
 - a buffer at each partition result pin at the top (52 buffers): on the trial's database, before any repair,
@@ -161,8 +166,8 @@ partition's did. TRIAL_ECO
 Not done
 --------
 
-- The top's global route in the main build folder had not ended when the session closed, so its detailed
-  route, ECO, GDS and sign-off, flat timing and the top's own checks were not run on this pass.
+- The top's detailed route in the main build folder started late in the session, and its ECO, GDS, sign-off,
+  flat timing and the top's own checks were not run on this pass.
 - The trial route and ECO used the partition's run 18 views and are not the design of record.
 - None of the fixes listed for the top's global route has run as a stage.
 - The wire-capacitance and stage-slack targets are still missed at the partition (pending); the top is not

@@ -215,3 +215,12 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - 0 (router)
      - -
+   * - 19 top on final views
+     - top
+     - global route
+     - -245.9 ps
+     - -1,855.0 ps
+     - -11.0 ps FF
+     - 0
+     - -
+     - -
