@@ -158,7 +158,12 @@ runs, to learn how long the top takes. It took 8,753 s (2 h 26 min) at 14.8 GB a
    violations 53,083  11,149  9,325  711   80   30   24   24    0
 
 The route is 2,568,573 um (M6 723,389, M4 562,850, M3 452,857, M2 451,328, M5 304,831, M7 73,318 um) with
-1,215,933 vias. Its ECO started at the end of this session on the run 18 partition views. Its clock session
+1,215,933 vias. The picture shows M6 (light blue) filling the crossbar band north of the partition row and the
+channel block to the south, with M7 (pink) climbing where the band's wires cross at its centre.
+
+.. image:: images/ldpc_top_trial_route.png
+   :width: 600
+ Its ECO started at the end of this session on the run 18 partition views. Its clock session
 found 5 of the top's 1,230 clock nets over 272 ps, the worst at 414.1 ps on a leaf buffer of the crossbar's
 ``gen_buffer[1].gen_entry[3]`` clock, so the top's sign-off would have missed slew on clock nets as the
 partition's did. TRIAL_ECO
