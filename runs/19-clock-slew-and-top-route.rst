@@ -139,7 +139,8 @@ buffers on top of it (the main run's 4,121 hold buffers) make it worse. The SPEF
 hold at the stage's end is -11.0 ps on 5 endpoints, against -65.3 ps on 442 in the trial. Setup at the end is
 worse, -245.9 ps, all 33 misses again at crossbar group 0's write buffers, and the FF setup slack fell from
 +189.0 to +65.2 ps under the hold buffers. The main build's detailed route started on this database at the end of
-the session; its ECO, which repairs on the extraction in a fresh session, is where these misses are taken on. Fixes for the next pass, cheapest first:
+the session; its ECO, which repairs on the extraction in a fresh session, is where these misses are taken on.
+Fixes for the next pass, cheapest first:
 
 - a setup check and repair in a session of its own after the stage, where the incremental route has no history
 - a buffer at each partition result pin at the top (52 buffers): on the trial's database, before any repair,
@@ -163,12 +164,12 @@ channel block to the south, with M7 (pink) climbing where the band's wires cross
 
 .. image:: images/ldpc_top_trial_route.png
    :width: 600
- Its ECO started at the end of this session on the run 18 partition views. Its clock session
-found 5 of the top's 1,230 clock nets over 272 ps, the worst at 414.1 ps on a leaf buffer of the crossbar's
+
+The trial's ECO started late in the session, on the run 18 partition views. Its clock session found 5 of the top's 1,230 clock nets over 272 ps, the worst at 414.1 ps on a leaf buffer of the crossbar's
 ``gen_buffer[1].gen_entry[3]`` clock, so the top's sign-off would have missed slew on clock nets as the
-partition's did. Its first detailed route of these nets stopped on a
-scan-enable pin left without an access point (DRT-1231), as at the partition, and the retry was still running
-when we stopped the trial ECO, to leave the machine to the main build's detailed route. No timing figure of the
+partition's did. Its first detailed route of these nets stopped on a scan-enable pin left without an access point
+(DRT-1231), as at the partition, and the retry was still running when we stopped the trial ECO, to leave the
+machine to the main build's detailed route. No timing figure of the
 trial ECO was read.
 
 Not done
