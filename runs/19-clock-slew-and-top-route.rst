@@ -165,12 +165,12 @@ channel block to the south, with M7 (pink) climbing where the band's wires cross
 .. image:: images/ldpc_top_trial_route.png
    :width: 600
 
-The trial's ECO started late in the session, on the run 18 partition views. Its clock session found 5 of the top's 1,230 clock nets over 272 ps, the worst at 414.1 ps on a leaf buffer of the crossbar's
+The trial's ECO started late in the session, on the run 18 partition views. Its clock session found 5 of the
+top's 1,230 clock nets over 272 ps, the worst at 414.1 ps on a leaf buffer of the crossbar's
 ``gen_buffer[1].gen_entry[3]`` clock, so the top's sign-off would have missed slew on clock nets as the
 partition's did. Its first detailed route of these nets stopped on a scan-enable pin left without an access point
 (DRT-1231), as at the partition, and the retry was still running when we stopped the trial ECO, to leave the
-machine to the main build's detailed route. No timing figure of the
-trial ECO was read.
+machine to the main build's detailed route. No timing figure of the trial ECO was read.
 
 Not done
 --------
