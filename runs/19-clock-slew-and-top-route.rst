@@ -175,8 +175,10 @@ machine to the main build's detailed route. No timing figure of the trial ECO wa
 Not done
 --------
 
-- The top's detailed route in the main build folder started late in the session, and its ECO, GDS, sign-off,
-  flat timing and the top's own checks were not run on this pass.
+- The top's detailed route in the main build folder started late in the session and had not ended when the
+  session closed: 54,250 violations after its first iteration, 12,089 after the second, 1,050 after the fourth,
+  and one left from the 32nd iteration on, so it wrote no database. Its ECO, GDS, sign-off, flat timing and the
+  top's own checks were not run on this pass.
 - The trial route and ECO used the partition's run 18 views and are not the design of record.
 - None of the fixes listed for the top's global route has run as a stage.
 - The wire-capacitance and stage-slack targets are still missed at the partition (pending); the top is not
