@@ -138,7 +138,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key | $(TOP_DIR)/pdn.odb $(TOP_BLOCK_LIBS
 	$(call stage,$(TOP_DIR),place,$(TOP_ENV) IN_DB=$(TOP_DIR)/pdn.odb BLOCK_LIBS=$(TOP_BLOCK_LIBS) \
 		$(OPENROAD) flow/top/place.tcl)
 
-$(TOP_DIR)/detail.key: $(TOP_DIR)/place.key flow/top/detail.tcl FORCE
+$(TOP_DIR)/detail.key: $(TOP_DIR)/place.key flow/top/detail.tcl flow/top/result_buffers.tcl FORCE
 	$(update_key)
 
 $(TOP_DIR)/detail.odb: $(TOP_DIR)/detail.key | $(TOP_DIR)/place.odb
@@ -201,11 +201,11 @@ $(1)/grt.key: $(1)/cts.key flow/common/grt.tcl $(7) FORCE
 $(1)/grt.odb: $(1)/grt.key | $(1)/cts.odb
 	$$(call stage,$(1),grt,$(3) DESIGN=$(2) IN_DB=$(1)/cts.odb $$(OPENROAD) $(or $(7),flow/common/grt.tcl))
 
-$(1)/route.key: $(1)/grt.key flow/common/route.tcl FORCE
+$(1)/route.key: $(1)/$(or $(8),grt).key flow/common/route.tcl FORCE
 	$$(update_key)
 
-$(1)/route.odb: $(1)/route.key | $(1)/grt.odb
-	$$(call stage,$(1),route,$(3) DESIGN=$(2) IN_DB=$(1)/grt.odb $$(OPENROAD) flow/common/route.tcl)
+$(1)/route.odb: $(1)/route.key | $(1)/$(or $(8),grt).odb
+	$$(call stage,$(1),route,$(3) DESIGN=$(2) IN_DB=$(1)/$(or $(8),grt).odb $$(OPENROAD) flow/common/route.tcl)
 
 $(1)/eco.key: $(1)/route.key flow/common/eco.tcl flow/common/eco_clock.tcl flow/common/eco_setup.tcl FORCE
 	$$(update_key)
@@ -230,7 +230,17 @@ TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
 $(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
-	flow/top/scan.tcl,flow/top/grt.tcl))
+	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup))
+
+# TOP: SETUP REPAIR AFTER THE GLOBAL ROUTE
+# A session of its own on the global route's database, whose incremental route starts with no history. The
+# detailed route reads its database.
+$(TOP_DIR)/grt_setup.key: $(TOP_DIR)/grt.key flow/top/grt_setup.tcl FORCE
+	$(update_key)
+
+$(TOP_DIR)/grt_setup.odb: $(TOP_DIR)/grt_setup.key | $(TOP_DIR)/grt.odb
+	$(call stage,$(TOP_DIR),grt_setup,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/grt.odb $(OPENROAD) \
+		flow/top/grt_setup.tcl)
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
 	$(call stage,$(PART_DIR),gds,flow/common/gds.sh ldpc_partition $(PART_DIR) $(TECH_DIR))
@@ -262,7 +272,7 @@ partition-final: $(PART_DIR)/final.odb
 partition-gds: $(PART_DIR)/final.gds
 top-scan: $(TOP_DIR)/scan.odb
 top-cts: $(TOP_DIR)/cts.odb
-top-grt: $(TOP_DIR)/grt.odb
+top-grt: $(TOP_DIR)/grt_setup.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb

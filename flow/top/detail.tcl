@@ -16,6 +16,10 @@ source $tech/layer_rc.tcl
 set_dont_use_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# RESULT PIN BUFFERS (result_buffers.tcl)
+source flow/top/result_buffers.tcl
+buffer_partition_results BUFx8_ASAP7_75t_L
+
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement

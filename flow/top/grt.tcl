@@ -79,10 +79,10 @@ global_connect
 check_placement -verbose
 
 # REPORTS
+# The stage that follows (grt_setup.tcl) repairs setup once more in a session of its own, and writes the global
+# route's final figures (grt.txt) and endpoints
 estimate_parasitics -global_routing
-report_corners grt $out/reports/grt.txt
-source flow/common/endpoints.tcl
-write_endpoints $out/reports/grt.endpoints.tsv
+report_corners grt_session $out/reports/grt_session.txt
 
 set channel [open $out/reports/grt_overflow.txt w]
 foreach report {grt_congestion grt_congestion_design grt_congestion_hold grt_congestion_timing \
