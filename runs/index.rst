@@ -224,3 +224,30 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - -
      - -
+   * - 20 partition rebuilt from an empty folder
+     - partition
+     - sign-off (pass)
+     - +42.1 ps
+     - 0
+     - +9.3 ps FF
+     - 0
+     - 0
+     - 11,867 um2
+   * - 20 top trial on early views
+     - top
+     - global route (trial)
+     - -34.8 ps
+     - -275.5 ps
+     - -23.9 ps FF
+     - 0
+     - -
+     - -
+   * - 20 top on final views
+     - top
+     - global route
+     - +6.5 ps
+     - 0
+     - -13.9 ps FF
+     - 0
+     - -
+     - -

@@ -1,0 +1,128 @@
+Rebuild, result pin buffers and the top's setup stage
+=====================================================
+
+The build folder of run 19 was not there at the start of this run, so both levels were built again from the
+committed files, from the technology set-up on, at eight threads (``make partition-handoff``, then the top's
+stages). A trial of the top on the partition's early views (``HANDOFF_SOURCE=cts``) ran in a folder of its own
+beside the main build, to judge the top's global route before the partition's final views existed.
+
+The partition again
+-------------------
+
+The partition's stages took 84 s for synthesis, 551 s for placement, 202 s for the clock tree, 1,294 s for the
+global route, 1,770 s for the detailed route and 1,726 s for the ECO. Every figure that run 18 and run 19 wrote
+down came out the same: global route setup +26.5 ps at SS, hold +36.5 ps at SS and +12.1 ps at FF; detailed route 0
+violations; the ECO's clock session routed ``clknet_1_1__leaf_operand_clk`` again (329.7 ps), put in 89 hold
+buffers and ended at hold +9.3 ps FF with the worst clock slew 188.4 ps. ``signoff run`` with ``--record`` (four
+jobs) passed again with the figures of run 19::
+
+   figures: bench_block_cycles=42998 synth_cells=73492 die_area_um2=29890 core_area_um2=29225 cell_area_um2=11867
+     wire_length_um=7.1762e+05 power_mw=122.52 period_ns=1.111 setup_slack_ns=0.042078 hold_slack_ns=0.009323
+     timed_endpoints=49914 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ldpc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+So the flow repeats from an empty folder at a fixed thread count. Our own checks on the new build gave run 19's
+figures too: scan shift PASS on the four chains, SLVT 0.393% of 80,434 cells, wire capacitance 59.9% of 10,514
+nets within 10% (pending), and stage slack 870, 390 and 423 of the 1,000 worst endpoints outside the placement,
+clock tree and global route margins (pending).
+
+Result pin buffers at the top
+-----------------------------
+
+Run 19 found the top's worst paths running from the partitions' result row and segment pins through the
+crossbar's push select into the write buffers, with the partition's own output driving the whole tree. The
+placement stage now puts a BUFx8 at each of the 52 result valid, row and segment pins before its setup repair
+(``flow/top/result_buffers.tcl``). On this run's placed database, with and without them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement stage
+     - with the buffers
+     - without
+   * - before repair
+     - -136.0 ps, 436 endpoints
+     - -207.1 ps, 1,769 endpoints
+   * - after repair
+     - +41.2 ps, 121 cells resized, 8 buffers
+     - +39.7 ps, 441 cells resized, 11 buffers
+
+Trial of the top on early views
+-------------------------------
+
+The trial's clock tree took 735 s and ended at setup -19.1 ps at SS (26 endpoints) and hold +8.6 ps at FF, with
+4,841 and then 35 hold buffers. We counted where the hold buffers of the clock tree database end: 2,376 at the D
+pins of the pass-through pipe's first stage (``pass_in_data`` ports, whose minimum input delay is 0 at the fabric
+clock's mean arrival), 728 at ``channel_write_data`` (soft input ports, the same budget on the core clock), and
+most of the rest on scan inputs of the crossbar's write buffers and on logic ahead of registers.
+
+Its global route ran ``flow/top/grt.tcl`` with the fresh session called at its end from the same stage (the
+script that became the stage ``grt_setup`` in commit 817ac29), and took 4,518 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - trial, early views
+   * - route, before repair
+     - no overflow after 15 congestion iterations; setup -188.6 ps SS, hold -79.2 ps FF
+   * - first setup repair
+     - -270.8 to -129.0 ps on its view, 3,638 endpoints left
+   * - hold repair on the SPEF view
+     - 3,279 endpoints, 537 buffers, -20.1 ps left on that view
+   * - last setup repair
+     - -386.9 to +7.4 ps on its view
+   * - after its incremental route
+     - -89.6 ps SS
+   * - fresh session
+     - 140 endpoints, -89.6 to -34.8 ps SS (16 endpoints, TNS -275.5 ps), hold -23.9 ps FF (7 endpoints)
+
+The worst path before repair ran from ``u_bank_crossbar.extrinsic_read[4]_reg`` through the retire select of a
+write buffer into ``u_extrinsic_ram_3`` (``wd_in[194]``), where placement parasitics had read +29.9 ps; the route
+took 207 ps more on the data side, on a different branch of the select's buffer tree, and weak hold buffers
+(BUFx2) drove 16 to 20 fF of wire each. After the fresh session the worst path ran from partition 3's
+``result_row[0]`` through the result buffer, the group hit and the push select into crossbar group 0's
+``entry_data[954]`` (-34.9 ps): the partition delivered at 813.7 ps from the clock source against a capture clock
+of 512.0 ps, and the top's part took 790.6 ps, with four wires of 27 to 35 fF in it.
+
+Two other tries on the trial's databases:
+
+- A global route with ``-resistance_aware`` from the clock tree database had printed nothing after its 15th
+  extra congestion iteration for 55 minutes, 70 minutes into the route, and was stopped; the same route without
+  it took 21 minutes. M7 carried 2.8 to 2.9% of the demand in both top routes of this run, against 29.3% on M6.
+- A script meant to route again only the nets on failing paths of the trial's session database found none,
+  through a fault in its path walk, and ``set_nets_to_route`` with the empty list then routed every net again
+  (17 minutes): -100.1 ps against -89.6 ps before it. So a full route again does not undo the detours; the
+  narrower try was not repeated.
+
+The top on the final views
+--------------------------
+
+The main build's top ran on the partition's final views. Placement 859 s, legalization and repair 41 s, scan
+58 s, clock tree 547 s (setup +5.8 ps SS, hold +27.8 ps SS and +8.6 ps FF, 4,923 and 35 hold buffers). The global
+route took 4,212 s, and the new setup stage 143 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - main build
+   * - route, before repair
+     - no overflow, 2,774,388 um; setup -211.4 ps SS, hold -81.7 ps FF
+   * - first setup repair
+     - to +15.0 ps on its view, no endpoint left
+   * - hold repair on the SPEF view
+     - -81.4 ps FF, 2,347 buffers, +15.0 ps on that view
+   * - slew repair
+     - 937 buffers on 685 nets
+   * - last setup repair
+     - to +15.1 ps on its view
+   * - after its incremental route
+     - setup -141.3 ps SS, hold -13.9 ps FF
+   * - setup stage (fresh session)
+     - 165 endpoints; setup +6.5 ps SS, TNS 0, hold +14.0 ps SS and -13.9 ps FF (10 endpoints), no overflow
+
+This is the top's first global route that meets setup at SS. The incremental route after the last repair took
+156 ps from it, as in run 19's trial; the fresh session's incremental route took nothing. The route's
+layer use was M6 29.3%, M4 22.0%, M2 21.0%, M3 15.2%, M5 10.7% and M7 2.8%. The ten FF hold misses are left to the
+ECO, which repairs hold on the extraction.
