@@ -178,10 +178,11 @@ flow-ci:
 # AFTER PLACEMENT
 # The same stage scripts serve both levels: scan stitching, clock tree, global route, detailed route, the ECO
 # that repairs timing on the extracted route, and fill with the final database, DEF, netlist and GDS.
-# $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,SCAN_SCRIPT,GRT_SCRIPT). The extra inputs are the
-# partition's hand-off views at the top, which its scan and ECO stages read too. The top's scan script runs the
-# common one and then leads the links across the partition row through a gap, and its global route stops after 25
-# congestion iterations.
+# $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,SCAN_SCRIPT,GRT_SCRIPT,ROUTE_INPUT,ECO_SCRIPT). The
+# extra inputs are the partition's hand-off views at the top, which its scan and ECO stages read too. The top's
+# scan script runs the common one and then leads the links across the partition row through a gap, its global
+# route stops after 25 congestion iterations, its detailed route reads the database of the setup stage that
+# follows the global route, and its ECO script wraps the common one.
 define post_stages
 $(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
@@ -207,11 +208,11 @@ $(1)/route.key: $(1)/$(or $(8),grt).key flow/common/route.tcl FORCE
 $(1)/route.odb: $(1)/route.key | $(1)/$(or $(8),grt).odb
 	$$(call stage,$(1),route,$(3) DESIGN=$(2) IN_DB=$(1)/$(or $(8),grt).odb $$(OPENROAD) flow/common/route.tcl)
 
-$(1)/eco.key: $(1)/route.key flow/common/eco.tcl flow/common/eco_clock.tcl flow/common/eco_setup.tcl FORCE
+$(1)/eco.key: $(1)/route.key $(or $(9),flow/common/eco.tcl) flow/common/eco_clock.tcl flow/common/eco_setup.tcl FORCE
 	$$(update_key)
 
 $(1)/eco.odb: $(1)/eco.key | $(1)/route.odb $(5)
-	$$(call stage,$(1),eco,$(3) DESIGN=$(2) IN_DB=$(1)/route.odb $$(OPENROAD) flow/common/eco.tcl)
+	$$(call stage,$(1),eco,$(3) DESIGN=$(2) IN_DB=$(1)/route.odb $$(OPENROAD) $(or $(9),flow/common/eco.tcl))
 
 $(1)/final.key: $(1)/eco.key flow/common/final.tcl FORCE
 	$$(update_key)
@@ -230,7 +231,7 @@ TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
 $(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
-	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup))
+	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup,flow/top/eco.tcl))
 
 # TOP: SETUP REPAIR AFTER THE GLOBAL ROUTE
 # A session of its own on the global route's database, whose incremental route starts with no history. The
