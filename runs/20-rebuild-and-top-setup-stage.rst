@@ -85,6 +85,31 @@ took 207 ps more on the data side, on a different branch of the select's buffer 
 ``entry_data[954]`` (-34.9 ps): the partition delivered at 813.7 ps from the clock source against a capture clock
 of 512.0 ps, and the top's part took 790.6 ps, with four wires of 27 to 35 fF in it.
 
+The trial's database was routed in detail (``flow/common/route.tcl``, 4,582 s, 14 GB)::
+
+   iteration      0       1       2      3    4   5  6  7  8
+   violations 55,217  12,730  10,692  1,043  152  49  6  6  0
+
+The route is 2,603,185 um (M6 721,318, M4 570,146, M3 459,222, M2 455,717, M5 317,039, M7 79,741 um) with
+1,260,841 vias. Its ECO (``flow/common/eco.tcl``) routed seven clock nets again in its clock session, five of them
+gated leaf nets of the crossbar's group 1 write buffers and group word (372.5 to 350.8 ps against the 272 ps
+margin), one SRAM tap net (299.6 ps) and one of the hard-output skid register (284.5 ps), with no routing
+violation left. The extraction then read::
+
+   eco_before ss: setup WNS -53.7 ps, hold WNS 0.3 ps
+   eco_before tt: setup WNS 92.0 ps, hold WNS -17.4 ps
+   eco_before ff: setup WNS 166.2 ps, hold WNS -27.8 ps
+
+so the detailed route took 19 ps more from setup than the global route's estimate (-34.8 ps), where the partition
+had gained. The setup repair on the extraction then stopped the stage after 2,228 s::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place50151/Y' and net 'net50151' at grid
+   (374775, 300105): found route to 1 pins, expected 2
+
+The net has three pins (``place50151/Y``, ``rebuffer55182/A`` and ``_64545_/A1``), all inside its five guides,
+two of them in one global-route cell. The top's ECO now runs ``flow/top/eco.tcl``, which repeats a timing repair
+that stops on RSZ-0074 without buffering moves (commit 8b8fb03).
+
 Two other tries on the trial's databases:
 
 - A global route with ``-resistance_aware`` from the clock tree database had printed nothing after its 15th
