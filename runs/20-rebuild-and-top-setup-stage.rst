@@ -151,3 +151,13 @@ This is the top's first global route that meets setup at SS. The incremental rou
 156 ps from it, as in run 19's trial; the fresh session's incremental route took nothing. The route's
 layer use was M6 29.3%, M4 22.0%, M2 21.0%, M3 15.2%, M5 10.7% and M7 2.8%. The ten FF hold misses are left to the
 ECO, which repairs hold on the extraction.
+
+The detailed route of that database (``make top-route``, 4,781 s) ended with no violation::
+
+   iteration      0       1       2    3    4   5   6   7  8  9
+   violations 56,216  12,767  10,284  857  162  85  19  19  1  0
+
+It is 2,594,433 um (M6 721,728, M4 569,207, M3 458,130, M2 453,854, M5 314,696, M7 76,815 um) with 1,253,407
+vias. The ECO (``flow/top/eco.tcl``), final database and GDS followed in the same session; their figures and the
+top's sign-off run are not in this record.
+

@@ -244,10 +244,10 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - -
    * - 20 top on final views
      - top
-     - global route
-     - +6.5 ps
+     - detailed route (0 violations)
+     - +6.5 ps (global route)
+     - 0 (global route)
+     - -13.9 ps FF (global route)
      - 0
-     - -13.9 ps FF
-     - 0
-     - -
+     - 0 (router)
      - -
