@@ -108,7 +108,9 @@ had gained. The setup repair on the extraction then stopped the stage after 2,22
 
 The net has three pins (``place50151/Y``, ``rebuffer55182/A`` and ``_64545_/A1``), all inside its five guides,
 two of them in one global-route cell. The top's ECO now runs ``flow/top/eco.tcl``, which repeats a timing repair
-that stops on RSZ-0074 without buffering moves (commit 8b8fb03).
+that stops on RSZ-0074 without buffering moves (commit 8b8fb03). The trial's ECO was started again with it and
+stopped in its clock session, before any repair, to leave memory to the main build's ECO (the two sessions and a
+CI run had taken 42 of the 47 GB), so the repeat has not yet been seen to run.
 
 Two other tries on the trial's databases:
 
