@@ -160,6 +160,12 @@ The detailed route of that database (``make top-route``, 4,781 s) ended with no 
    violations 56,216  12,767  10,284  857  162  85  19  19  1  0
 
 It is 2,594,433 um (M6 721,728, M4 569,207, M3 458,130, M2 453,854, M5 314,696, M7 76,815 um) with 1,253,407
-vias. The ECO (``flow/top/eco.tcl``), final database and GDS followed in the same session; their figures and the
-top's sign-off run are not in this record.
+vias. The picture (supply nets left out) shows M6 (light blue) over the whole crossbar band north of the partition
+row and over the channel block to the south, and M7 (pink) where the band's wires cross at its centre.
+
+.. image:: images/ldpc_top_route.png
+   :width: 600
+
+The ECO (``flow/top/eco.tcl``), final database and GDS followed in the same session; their figures and the top's
+sign-off run are not in this record.
 
