@@ -166,6 +166,16 @@ row and over the channel block to the south, and M7 (pink) where the band's wire
 .. image:: images/ldpc_top_route.png
    :width: 600
 
-The ECO (``flow/top/eco.tcl``), final database and GDS followed in the same session; their figures and the top's
-sign-off run are not in this record.
+The ECO (``flow/top/eco.tcl``) followed. Its clock session routed nine clock nets again, with no routing
+violation left: six gated leaf nets of the crossbar's write-buffer entries (402.4 to 302.9 ps against the 272 ps
+margin, four of them group 1's), group 1's word gate (356.2 ps), an SRAM tap net (302.5 ps) and a leaf of group 1's
+extrinsic clock (277.9 ps). The extraction then read::
+
+   eco_before ss: setup WNS -56.8 ps, hold WNS -4.9 ps
+   eco_before tt: setup WNS 85.3 ps, hold WNS -12.0 ps
+   eco_before ff: setup WNS 161.8 ps, hold WNS -27.6 ps
+
+The detailed route and the extraction took 63 ps of setup from the global route's estimate (+6.5 ps), as the
+trial's took 19 ps. The ECO's repair, the final database, the GDS and the top's sign-off run are not in this
+record.
 
