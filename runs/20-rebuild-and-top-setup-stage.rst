@@ -176,6 +176,18 @@ extrinsic clock (277.9 ps). The extraction then read::
    eco_before ff: setup WNS 161.8 ps, hold WNS -27.6 ps
 
 The detailed route and the extraction took 63 ps of setup from the global route's estimate (+6.5 ps), as the
-trial's took 19 ps. The ECO's repair, the final database, the GDS and the top's sign-off run are not in this
-record.
+trial's took 19 ps. The setup repair (77 endpoints) then stopped on RSZ-0074, this time on a buffer that its
+own first moves had put in, and the repeat without buffering moves of commit 8b8fb03 stopped on the same net at
+once (it had reached -37.8 ps by then), so the stage failed after 2,416 s::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer69383/Y' and net 'net69383' at grid
+   (343995, 404415): found route to 1 pins, expected 3
+   eco: repair_timing -setup -setup_margin 5 stopped on RSZ-0074; repeated with -skip_buffering
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer69383/Y' and net 'net69383' at grid
+   (343995, 404415): found route to 1 pins, expected 3
+
+The repeat left the net's route as it was. ``flow/top/eco.tcl`` now closes the incremental route (which routes
+the changed nets again) and opens it again before each repeat, and leaves the buffering moves out only on the
+third try. The ECO was started again with it; its result, the final database, the GDS and the top's sign-off run
+are not in this record.
 
