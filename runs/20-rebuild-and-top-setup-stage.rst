@@ -186,8 +186,17 @@ once (it had reached -37.8 ps by then), so the stage failed after 2,416 s::
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer69383/Y' and net 'net69383' at grid
    (343995, 404415): found route to 1 pins, expected 3
 
-The repeat left the net's route as it was. ``flow/top/eco.tcl`` now closes the incremental route (which routes
-the changed nets again) and opens it again before each repeat, and leaves the buffering moves out only on the
-third try. The ECO was started again with it; its result, the final database, the GDS and the top's sign-off run
-are not in this record.
+The repeat left the net's route as it was. A second form of ``flow/top/eco.tcl`` (commit e501743) closed the
+incremental route, which routes the changed nets again, and opened it again before each repeat, the third try
+without buffering moves. It failed the same way on the same net, three times, and the stage stopped after its
+clock session and extraction had run again::
+
+   eco: repair_timing -setup -setup_margin 5  stopped on RSZ-0074; the incremental route is closed and opened again
+   eco: repair_timing -setup -setup_margin 5 -skip_buffering stopped on RSZ-0074; the incremental route is closed ...
+   Error: eco.tcl, 27 eco: repair_timing -setup -setup_margin 5 stopped on RSZ-0074 three times
+
+The third form takes out the buffer whose output net the resizer cannot follow (``remove_buffers`` on that one
+instance, which leaves the logic as it was) and repeats the repair, up to ten times. The ECO was started again
+with it late in the session; its result, the final database, the GDS and the top's sign-off run are not in this
+record.
 
