@@ -1,19 +1,44 @@
 # TOP ECO
-# The common ECO stage (flow/common/eco.tcl), with one addition for the top. Its timing repair runs inside an
-# incremental global route, from which the resizer estimates the nets that it changes. In run 20 the top's setup
-# repair on the extraction stopped the stage with RSZ-0074: in the trial on a placement buffer's net
-# ("Failed to build tree from global routes for pin 'place50151/Y' and net 'net50151': found route to 1 pins,
-# expected 2", its pins in two global-route cells), and in the main build on a buffer that the repair's own first
-# moves had put in ('rebuffer69383/Y', "found route to 1 pins, expected 3"). Neither a repeat without buffering
-# moves nor a repeat after closing and opening the incremental route got past the same net. So a repair that
-# stops on RSZ-0074 at a buffer's output now takes that buffer out (the buffer's input net takes its loads, and
-# logic is unchanged) and repeats, up to ten times, each written to the log. Any other error, and RSZ-0074 at a
-# pin that is not a buffer's output, still stop the stage.
+# The common ECO stage (flow/common/eco.tcl), with one change for the top: the parasitics from which its timing
+# repair estimates the nets that it changes.
+#
+# On a routed database the tool's repair_timing takes the detailed route as its parasitics source, and its
+# rebuffering then builds each net's tree from the global route that the incremental route loads from the
+# database's guides. In run 20 the top's setup repair on the extraction stopped the stage with RSZ-0074 ("Failed to
+# build tree from global routes"): in the trial on a placement buffer's net ('place50151/Y', found route to 1 pins,
+# expected 2, its pins in two global-route cells), and in the main build on a buffer that the repair's own first
+# moves had put in ('rebuffer69383/Y', found route to 1 pins, expected 3). A repeat without buffering moves, a
+# repeat after closing and opening the incremental route, and taking out the buffer at which it stopped did not get
+# past it (the last was started at the session's end and its result was lost with the machine).
+#
+# So here the repair runs with placement parasitics as its source: the nets that it changes are estimated along
+# Steiner trees with the technology set-up's fitted per-layer R and C, and rebuffering builds its trees the same
+# way, never from the guides. Every net that it leaves as it was keeps its extracted parasitics. The stage's
+# figures after the repair come from a new extraction of the routed result, as before.
+#
+# If a repair still stops on RSZ-0074 at a buffer's output, that buffer is taken out (its input net takes its
+# loads, and logic is unchanged) and the repair repeated, up to ten times, each written to the log. Any other error,
+# and RSZ-0074 at a pin that is not a buffer's output, still stop the stage.
 rename repair_timing eco_repair_timing_tool
+
+# One repair with placement parasitics as its source. The tool's repair_timing sets the source to the detailed
+# route whenever design_is_routed answers true, so that answer is false for the length of the call only.
+proc eco_repair_on_placement_parasitics {arguments} {
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  est::set_parasitics_src placement
+  set failed [catch {uplevel 2 [list eco_repair_timing_tool {*}$arguments]} error options]
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
+  return -options $options $error
+}
+
 proc repair_timing {args} {
   for {set try 1} {$try <= 10} {incr try} {
     utl::teeStringBegin
-    set failed [catch {uplevel 1 [list eco_repair_timing_tool {*}$args]} error]
+    set failed [catch {eco_repair_on_placement_parasitics $args} error]
     set text [utl::teeStringEnd]
     if {!$failed} {
       return
