@@ -35,7 +35,13 @@ proc eco_repair_on_placement_parasitics {arguments} {
   return -options $options $error
 }
 
+# The setup repair takes out no buffer. Taking one out joins two nets, and the incremental route then joins their
+# global routes, which it loads from the guides: in run 21 the first such move stopped the stage with GRT-0703 ("No
+# segment was found in the routing that connects to the pin position"), before the repair's first pass ended.
 proc repair_timing {args} {
+  if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
+    lappend args -skip_buffer_removal
+  }
   for {set try 1} {$try <= 10} {incr try} {
     utl::teeStringBegin
     set failed [catch {eco_repair_on_placement_parasitics $args} error]
