@@ -251,3 +251,21 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - 0 (router)
      - -
+   * - 21 partition rebuilt beside the top
+     - partition
+     - sign-off (pass)
+     - +42.1 ps
+     - 0
+     - +9.3 ps FF
+     - 0
+     - 0
+     - 11,867 um2
+   * - 21 top, ECO on placement parasitics
+     - top
+     - ECO (setup repair stopped, GRT-0703)
+     - -56.8 ps (extracted route)
+     - -681.5 ps (repair's count, 77 endpoints)
+     - -27.6 ps FF (extracted route)
+     - 0
+     - 0 (router)
+     - -
