@@ -80,3 +80,36 @@ The repair's first move on a path is to take out a buffer. That joins the buffer
 route then joins their global routes, which it had loaded from the guides; the two did not meet at the pin. So the
 top's setup repair now runs with ``-skip_buffer_removal`` (commit 58ea583), and the ECO was started again from the
 routed database.
+
+The second start of the ECO repeated the clock session and the extraction (the same ``eco_before`` figures), and
+its repairs ran to their end. In the setup repair's own table, on the extraction with the changed nets estimated
+from placement::
+
+      Iter | Removed | Resized | Inserted | Cloned | Pin   |  WNS     | EnTNS  | Viol | Worst
+        0* |       0 |       0 |        0 |      0 |     0 |  -56.810 | -681.5 |   77 | u_extrinsic_ram_3.u_macro/wd_in[67]
+     final |       0 |      27 |        3 |      0 |     3 |  -33.240 |  -44.9 |    2 | u_hard_output_packer.u_skid_gate.u_cell/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 593 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1129 hold buffers.
+   repair: 1132 cells added, 26 resized, 0 moved, 0 removed; 2328 nets routed again
+
+So with buffer removal left out, the setup repair left two endpoints, the worst at the enable of the hard-output
+skid register's clock gate (-33.2 ps on its estimate). The 2,328 changed nets were then routed in detail among
+the others.
+The detailed route of the ECO ended with no violation, and the new extraction of the result read (stage total
+3,604 s)::
+
+   eco ss: setup WNS -109.9 ps, hold WNS 10.2 ps
+   eco tt: setup WNS 29.4 ps, hold WNS 20.1 ps
+   eco ff: setup WNS 102.1 ps, hold WNS -2.6 ps
+   eco: setup TNS -517.2 ps, failing setup endpoints 30, failing hold endpoints 1
+   eco: worst clock slew 402.2 ps at clkbuf_leaf_23_u_bank_crossbar.gen_buffer\[1\].gen_entry\[1\].entry_clock/A
+     (limit 320 ps)
+
+Hold came from -27.6 to -2.6 ps at FF (one endpoint), but setup at SS went from -56.8 to -109.9 ps, 53 ps worse
+than before the repair and 77 ps worse than the repair's own estimate, and the worst clock slew is the 402.2 ps of
+the same crossbar leaf that the clock session had routed again (402.4 ps in run 20's clock session report), so
+that session's route did not lower it. The worst paths after the ECO, the place of the 1,129 hold buffers
+against the setup paths, and why the clock leaf kept its slew were not read in this run: the session ended first.
+The stage does not fail on negative slack, so the final database and GDS were written after it; this is not a
+closure result, and the top's sign-off run was not started.

@@ -262,10 +262,10 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 11,867 um2
    * - 21 top, ECO on placement parasitics
      - top
-     - ECO (setup repair stopped, GRT-0703)
-     - -56.8 ps (extracted route)
-     - -681.5 ps (repair's count, 77 endpoints)
-     - -27.6 ps FF (extracted route)
+     - ECO (second start, extracted; first start stopped on GRT-0703)
+     - -109.9 ps (-56.8 ps before the ECO)
+     - -517.2 ps, 30 endpoints
+     - -2.6 ps FF, 1 endpoint (-27.6 ps before)
      - 0
      - 0 (router)
      - -
