@@ -178,11 +178,12 @@ flow-ci:
 # AFTER PLACEMENT
 # The same stage scripts serve both levels: scan stitching, clock tree, global route, detailed route, the ECO
 # that repairs timing on the extracted route, and fill with the final database, DEF, netlist and GDS.
-# $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,SCAN_SCRIPT,GRT_SCRIPT,ROUTE_INPUT,ECO_SCRIPT). The
+# $(call post_stages,DIR,DESIGN,ENV,EXTRA_KEYS,EXTRA_INPUTS,SCAN_SCRIPT,GRT_SCRIPT,ROUTE_INPUT,ECO_SCRIPT,FINAL_INPUT). The
 # extra inputs are the partition's hand-off views at the top, which its scan and ECO stages read too. The top's
 # scan script runs the common one and then leads the links across the partition row through a gap, its global
 # route stops after 25 congestion iterations, its detailed route reads the database of the setup stage that
-# follows the global route, and its ECO script wraps the common one.
+# follows the global route, its ECO script wraps the common one, and its fill reads the database of the ECO's
+# second round (eco_fix) that follows.
 define post_stages
 $(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
@@ -214,11 +215,11 @@ $(1)/eco.key: $(1)/route.key $(or $(9),flow/common/eco.tcl) flow/common/eco_cloc
 $(1)/eco.odb: $(1)/eco.key | $(1)/route.odb $(5)
 	$$(call stage,$(1),eco,$(3) DESIGN=$(2) IN_DB=$(1)/route.odb $$(OPENROAD) $(or $(9),flow/common/eco.tcl))
 
-$(1)/final.key: $(1)/eco.key flow/common/final.tcl FORCE
+$(1)/final.key: $(1)/$(or $(10),eco).key flow/common/final.tcl FORCE
 	$$(update_key)
 
-$(1)/final.odb: $(1)/final.key | $(1)/eco.odb
-	$$(call stage,$(1),final,$(3) DESIGN=$(2) IN_DB=$(1)/eco.odb $$(OPENROAD) flow/common/final.tcl)
+$(1)/final.odb: $(1)/final.key | $(1)/$(or $(10),eco).odb
+	$$(call stage,$(1),final,$(3) DESIGN=$(2) IN_DB=$(1)/$(or $(10),eco).odb $$(OPENROAD) flow/common/final.tcl)
 
 $(1)/gds.key: $(1)/final.key flow/common/gds.sh FORCE
 	$$(update_key)
@@ -231,7 +232,7 @@ TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
 $(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
-	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup,flow/top/eco.tcl))
+	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup,flow/top/eco.tcl,eco_fix))
 
 # TOP: SETUP REPAIR AFTER THE GLOBAL ROUTE
 # A session of its own on the global route's database, whose incremental route starts with no history. The
@@ -242,6 +243,17 @@ $(TOP_DIR)/grt_setup.key: $(TOP_DIR)/grt.key flow/top/grt_setup.tcl FORCE
 $(TOP_DIR)/grt_setup.odb: $(TOP_DIR)/grt_setup.key | $(TOP_DIR)/grt.odb
 	$(call stage,$(TOP_DIR),grt_setup,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/grt.odb $(OPENROAD) \
 		flow/top/grt_setup.tcl)
+
+# TOP: SECOND ECO ROUND
+# A session of its own on the first round's routed database and extraction: clock nets over the slew margin split,
+# setup repaired by sizing on the extraction, hold repaired last. The fill stage reads its database.
+$(TOP_DIR)/eco_fix.key: $(TOP_DIR)/eco.key flow/top/eco_fix.tcl flow/top/eco_fix_clock.tcl flow/top/size_setup.tcl \
+		flow/common/eco_setup.tcl FORCE
+	$(update_key)
+
+$(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco_fix.key | $(TOP_DIR)/eco.odb $(PART_HANDOFF)
+	$(call stage,$(TOP_DIR),eco_fix,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco.odb $(OPENROAD) \
+		flow/top/eco_fix.tcl)
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
 	$(call stage,$(PART_DIR),gds,flow/common/gds.sh ldpc_partition $(PART_DIR) $(TECH_DIR))
@@ -276,5 +288,6 @@ top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt_setup.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-eco-fix: $(TOP_DIR)/eco_fix.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds

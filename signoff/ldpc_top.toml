@@ -1,5 +1,7 @@
 include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top.power.toml"]
 design = "design.json"
+# The top has about 120,000 placed instances and a 610 MB GDS: every tool of the run gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/ldpc_top/synth.v"
