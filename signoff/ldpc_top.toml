@@ -30,6 +30,30 @@ lef = "build/ldpc_partition/handoff/ldpc_partition.lef"
 gds = "build/ldpc_partition/final.gds"
 lib = { slow = "build/ldpc_partition/handoff/ldpc_partition.ss.lib", typical = "build/ldpc_partition/handoff/ldpc_partition.tt.lib", fast = "build/ldpc_partition/handoff/ldpc_partition.ff.lib" }
 
+# The slave decodes ahb_haddr[4:2], takes 32-bit transfers only (Interface, Registers) and never answers ERROR, and
+# no register holds more than 16 writable bits
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[5]", "ahb_haddr[6]", "ahb_haddr[7]", "ahb_haddr[8]", "ahb_haddr[9]",
+  "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+  "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst",
+  "ahb_hprot", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "the AHB-Lite slave decodes only the word address bits 4 to 2, reads htrans[1] alone for a transfer, defines only 32-bit transfers without burst or protection use, and its registers take write data bits 15 to 0"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "ahb_hresp", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]",
+  "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+]
+reason = "every transfer ends OKAY, and these read-data bits are 0 in every register, the identification value included"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
