@@ -183,7 +183,7 @@ flow-ci:
 # scan script runs the common one and then leads the links across the partition row through a gap, its global
 # route stops after 25 congestion iterations, its detailed route reads the database of the setup stage that
 # follows the global route, its ECO script wraps the common one, and its fill reads the database of the ECO's
-# second round (eco_fix) that follows.
+# second round (eco_fix) once the partition's abstract in it is brought to the hand-off LEF (partition_abstract).
 define post_stages
 $(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
@@ -232,7 +232,7 @@ TOP_POST_ENV := $(TOP_ENV) BLOCK_VIEWS=$(PART_DIR)/handoff
 
 $(eval $(call post_stages,$(PART_DIR),ldpc_partition,$(PART_POST_ENV),))
 $(eval $(call post_stages,$(TOP_DIR),ldpc_top,$(TOP_POST_ENV),$(PART_DIR)/handoff.key flow/top/partition_clocks.tcl,$(PART_HANDOFF),\
-	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup,flow/top/eco.tcl,eco_fix))
+	flow/top/scan.tcl,flow/top/grt.tcl,grt_setup,flow/top/eco.tcl,partition_abstract))
 
 # TOP: SETUP REPAIR AFTER THE GLOBAL ROUTE
 # A session of its own on the global route's database, whose incremental route starts with no history. The
@@ -254,6 +254,15 @@ $(TOP_DIR)/eco_fix.key: $(TOP_DIR)/eco.key flow/top/eco_fix.tcl flow/top/eco_fix
 $(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco_fix.key | $(TOP_DIR)/eco.odb $(PART_HANDOFF)
 	$(call stage,$(TOP_DIR),eco_fix,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco.odb $(OPENROAD) \
 		flow/top/eco_fix.tcl)
+
+# TOP: PARTITION ABSTRACT
+# The partition's master in the top's database takes the obstructions of the final hand-off LEF
+$(TOP_DIR)/partition_abstract.key: $(TOP_DIR)/eco_fix.key $(PART_DIR)/handoff.key flow/top/partition_abstract.tcl FORCE
+	$(update_key)
+
+$(TOP_DIR)/partition_abstract.odb: $(TOP_DIR)/partition_abstract.key | $(TOP_DIR)/eco_fix.odb $(PART_HANDOFF)
+	$(call stage,$(TOP_DIR),partition_abstract,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco_fix.odb \
+		$(OPENROAD) flow/top/partition_abstract.tcl)
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
 	$(call stage,$(PART_DIR),gds,flow/common/gds.sh ldpc_partition $(PART_DIR) $(TECH_DIR))
