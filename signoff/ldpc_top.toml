@@ -30,6 +30,43 @@ lef = "build/ldpc_partition/handoff/ldpc_partition.lef"
 gds = "build/ldpc_partition/final.gds"
 lib = { slow = "build/ldpc_partition/handoff/ldpc_partition.ss.lib", typical = "build/ldpc_partition/handoff/ldpc_partition.tt.lib", fast = "build/ldpc_partition/handoff/ldpc_partition.ff.lib" }
 
+# CROSSINGS
+# The two register crossings are four-phase handshakes (handshake_crossing): request and acknowledge pass through
+# two-stage synchronizers, and the held word is taken under the synchronized request
+[[crossing]]
+scheme = "synchroniser"
+from = ["halted_reg", "u_config_crossing.acknowledge_reg", "u_config_crossing.request_reg", "u_status_crossing.acknowledge_reg", "u_status_crossing.request_reg"]
+reason = "handshake request and acknowledge levels, and the halted level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_data[*]_reg"]
+to = ["core_config[*]_reg"]
+reason = "configuration word held stable from the request until the acknowledge, taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_data[*]_reg"]
+to = ["u_register_file.status_aborted_reg", "u_register_file.status_busy_reg", "u_register_file.status_closed_reg", "u_register_file.status_done_reg", "u_register_file.status_passed_reg"]
+reason = "status word held stable from the request until the acknowledge, taken under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["fabric_reset_n_reg", "u_fabric_reset.first_stage_reg"]
+reason = "fabric reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_n_reg", "u_core_reset.first_stage_reg"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_reset_n_reg"]
+reason = "the synchronized fabric reset, read in the core domain through the fabric-running synchronizer"
+
 # The slave decodes ahb_haddr[4:2], takes 32-bit transfers only (Interface, Registers) and never answers ERROR, and
 # no register holds more than 16 writable bits
 [[allow]]
