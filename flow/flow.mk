@@ -182,8 +182,8 @@ flow-ci:
 # extra inputs are the partition's hand-off views at the top, which its scan and ECO stages read too. The top's
 # scan script runs the common one and then leads the links across the partition row through a gap, its global
 # route stops after 25 congestion iterations, its detailed route reads the database of the setup stage that
-# follows the global route, its ECO script wraps the common one, and its fill reads the database of the ECO's
-# second round (eco_fix) once the partition's abstract in it is brought to the hand-off LEF (partition_abstract).
+# follows the global route, its ECO script wraps the common one, and its fill reads the ECO's database once the
+# partition's abstract in it is brought to the hand-off LEF (partition_abstract).
 define post_stages
 $(1)/scan.key: $(1)/detail.key flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/level.tcl $(6) FORCE
 	$$(update_key)
@@ -244,24 +244,13 @@ $(TOP_DIR)/grt_setup.odb: $(TOP_DIR)/grt_setup.key | $(TOP_DIR)/grt.odb
 	$(call stage,$(TOP_DIR),grt_setup,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/grt.odb $(OPENROAD) \
 		flow/top/grt_setup.tcl)
 
-# TOP: SECOND ECO ROUND
-# A session of its own on the first round's routed database and extraction: clock nets over the slew margin split,
-# setup repaired by sizing on the extraction, hold repaired last. The fill stage reads its database.
-$(TOP_DIR)/eco_fix.key: $(TOP_DIR)/eco.key flow/top/eco_fix.tcl flow/top/eco_fix_clock.tcl flow/top/size_setup.tcl \
-		flow/common/eco_setup.tcl FORCE
-	$(update_key)
-
-$(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/eco_fix.key | $(TOP_DIR)/eco.odb $(PART_HANDOFF)
-	$(call stage,$(TOP_DIR),eco_fix,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco.odb $(OPENROAD) \
-		flow/top/eco_fix.tcl)
-
 # TOP: PARTITION ABSTRACT
 # The partition's master in the top's database takes the obstructions of the final hand-off LEF
-$(TOP_DIR)/partition_abstract.key: $(TOP_DIR)/eco_fix.key $(PART_DIR)/handoff.key flow/top/partition_abstract.tcl FORCE
+$(TOP_DIR)/partition_abstract.key: $(TOP_DIR)/eco.key $(PART_DIR)/handoff.key flow/top/partition_abstract.tcl FORCE
 	$(update_key)
 
-$(TOP_DIR)/partition_abstract.odb: $(TOP_DIR)/partition_abstract.key | $(TOP_DIR)/eco_fix.odb $(PART_HANDOFF)
-	$(call stage,$(TOP_DIR),partition_abstract,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco_fix.odb \
+$(TOP_DIR)/partition_abstract.odb: $(TOP_DIR)/partition_abstract.key | $(TOP_DIR)/eco.odb $(PART_HANDOFF)
+	$(call stage,$(TOP_DIR),partition_abstract,$(TOP_POST_ENV) DESIGN=ldpc_top IN_DB=$(TOP_DIR)/eco.odb \
 		$(OPENROAD) flow/top/partition_abstract.tcl)
 
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.key | $(PART_DIR)/final.odb
@@ -297,6 +286,5 @@ top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt_setup.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
-top-eco-fix: $(TOP_DIR)/eco_fix.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
