@@ -269,3 +269,21 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - 0 (router)
      - -
+   * - 22 top, second ECO round (taken out)
+     - top
+     - second ECO round on run 21's ECO database (extracted)
+     - -127.1 ps (-109.1 ps before it)
+     - -57,506.7 ps, 1,512 endpoints
+     - -12.5 ps FF, 1 endpoint
+     - 0
+     - 0 (router)
+     - -
+   * - 22 top, first whole sign-off run
+     - top
+     - sign-off of run 21's layout
+     - -109.9 ps
+     - -516.4 ps, 30 endpoints
+     - -2.9 ps FF, 1 endpoint
+     - 0
+     - SIGNOFF_DRC
+     - SIGNOFF_AREA
