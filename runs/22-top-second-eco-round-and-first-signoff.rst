@@ -154,3 +154,7 @@ What is open
   extrinsic SRAMs and the result buffers at a core utilization of 95.1%, so the cure is at the floorplan and
   placement, not in another ECO round.
 - IR at the top, port skew at one register and clock slew at five pins, as listed above.
+
+The wire-capacitance check of the top (``make build/checks/ldpc_top/wire_cap.txt``) read 10,179 of 30,294 nets over
+20 um within 10% (33.6%, fails), estimate over extraction median 0.924, M6 0.804. It holds the global route's
+database against the final extraction, after an ECO that changed 2,328 nets, so part of the spread is the ECO's.
