@@ -135,6 +135,11 @@ The other checks of the run:
 - lock, size, structure, design, equiv, bench, coverage, mutants, gatesim, rtl, crossings, placement, grid,
   power, parasitics, corners, constrained, exceptions and sdc passed.
 
+The run ended ``SIGNOFF FAIL ldpc_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical``, with
+``routing`` passed (8,565 s) and its figures written to ``runs/signoff.csv`` (cell area 12,071 um2, wire
+2,663,350 um, power 633.0 mW, 65,974 timed endpoints). The pending rows for the four failed checks were written
+during the run, so this run still reads FAIL and not OPEN.
+
 Our own checks on the same layout: SLVT 1.315% of 77,790 cells (PASS), scan shift through the top's four chains
 with the partitions as shift registers (12,850 scan flops listed and found), and the top's figures
 (``make check-top``, PASS): core utilization 95.1% with cells and macros, partition channels 10.368 um (at most
@@ -154,6 +159,10 @@ What is open
   extrinsic SRAMs and the result buffers at a core utilization of 95.1%, so the cure is at the floorplan and
   placement, not in another ECO round.
 - IR at the top, port skew at one register and clock slew at five pins, as listed above.
+
+The stage-slack check of the top read 855, 385 and 754 of the 1,000 worst endpoints outside the placement, tree
+and global route margins (mean differences +109.3, +26.7 and +36.7 ps, every stage optimistic), and fails. Flat
+timing across the hierarchy (``make check-flat``) was not run in this session.
 
 The wire-capacitance check of the top (``make build/checks/ldpc_top/wire_cap.txt``) read 10,179 of 30,294 nets over
 20 um within 10% (33.6%, fails), estimate over extraction median 0.924, M6 0.804. It holds the global route's

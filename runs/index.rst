@@ -285,5 +285,5 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - -516.4 ps, 30 endpoints
      - -2.9 ps FF, 1 endpoint
      - 0
-     - SIGNOFF_DRC
-     - SIGNOFF_AREA
+     - 0 (deck, 644 of 3,220 windows)
+     - 12,071 um2
