@@ -10,8 +10,18 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable of every scan flop high. The case analysis is set on the flops' SE pins, not on
+# the scan_en port: scan_en is also the test enable of every clock gate, and OpenSTA passes no clock edge through a
+# gate whose test enable is held constant, which would leave every register behind a gate untimed. So the gates
+# pass the clock, the chain links behind them are timed, and scan_en stays a timed input to the gates' test
+# enables. A netlist without scan flops (synthesis, before the scan swap) gets no case analysis here.
+set scan_enables {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+  lappend scan_enables [get_full_name $flop]/SE
+}
+if {[llength $scan_enables]} {
+  set_case_analysis 1 [get_pins $scan_enables]
+}
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

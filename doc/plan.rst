@@ -648,7 +648,9 @@ The setup uncertainty is 3% of the period in each mode, so both clocks take 300 
 The two clocks are asynchronous. Every path between them passes a ``synchronizer`` or is held data qualified by a
 synchronized request, and is bounded by ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period with its
 hold check removed. The raw resets are asynchronous inputs bounded the same way. In ``shift`` both clocks run at
-10 ns from their ports with ``scan_en`` held at 1, and the functional port budgets do not apply.
+10 ns from their ports with every scan flop's enable held at 1, and the functional port budgets do not apply. The
+case analysis is set on the flops' ``SE`` pins and not on ``scan_en``, which is also the clock gates' test enable,
+so the clocks pass the gates and the scan paths behind them are timed.
 
 Timing is signed off at SS 0.63 V 100 C for setup and FF for hold, with 5% on-chip variation on cells and nets. The
 SRAM models are typical only, so their instances get a 10% derate, and every figure that rests on them is an

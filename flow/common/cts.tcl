@@ -207,12 +207,12 @@ write_db $out/cts_tree.odb
 # REPAIR
 report_corners cts_before_repair $out/reports/cts_before_repair.txt
 repair_timing -setup -setup_margin $stage_margin(cts)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $stage_margin(cts)
+repair_hold_with_list -hold_margin $hold_margin -setup_margin $stage_margin(cts)
 
 # Hold buffers load nets that placement had repaired, and extraction adds to the estimate, so slew is repaired
 # again with a margin and the few hold misses that this makes are repaired after it
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -setup_margin $stage_margin(cts)
+repair_hold_with_list -hold_margin $hold_margin -setup_margin $stage_margin(cts)
 detailed_placement
 global_connect
 check_placement -verbose

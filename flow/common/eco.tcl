@@ -73,7 +73,7 @@ set places [cell_places]
 set pins [net_pins]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -setup_margin 5
+repair_hold_with_list -hold_margin $hold_margin -setup_margin 5
 
 # LEGALIZATION
 # Every cell that repair left as it was is locked, so that only new and resized cells move

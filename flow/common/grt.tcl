@@ -27,9 +27,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $stage_margin(grt)
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
+repair_hold_with_list -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
+repair_hold_with_list -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt

@@ -12,14 +12,6 @@ read_constraints constraints/$design.$mode.sdc
 source $tech/layer_rc.tcl
 estimate_parasitics -placement
 
-# OpenSTA passes no edge through a clock gate whose test enable is held high, which would leave every register
-# behind one untimed in shift mode. Here scan_en is released instead, so shift mode times the functional paths
-# as well as the scan paths at the shift period. The paths from scan_en itself are left to sign-off.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
-
 # SUMMARY
 # Times are in ps, the SDC's unit
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

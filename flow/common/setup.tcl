@@ -22,6 +22,35 @@ proc set_dont_use_cells {} {
   set_dont_use [read_list $::tech/dont_use]
 }
 
+# Hold repair with the hold-fix cells alone (the technology set-up's hold_cells): every other buffer, delay cells
+# included, is marked don't-use for the length of the call, and the don't-use list is set again afterwards. The
+# arguments are those of repair_timing -hold. Seen to fail with a hold_cells list that names no cell of the
+# libraries read.
+proc repair_hold_with_list {args} {
+  set hold_names [read_list $::tech/hold_cells]
+  set others {}
+  set found 0
+  foreach cell [get_lib_cells */*] {
+    if {![$cell is_buffer]} {
+      continue
+    }
+    if {[get_name $cell] in $hold_names} {
+      incr found
+    } else {
+      lappend others $cell
+    }
+  }
+  if {$found == 0} {
+    error "repair_hold_with_list: no buffer of the libraries read is on the hold-fix list ($hold_names)"
+  }
+  puts "repair_hold_with_list: [llength $others] other buffers are don't-use during the repair"
+  set_dont_use $others
+  set failed [catch {repair_timing -hold {*}$args} result options]
+  unset_dont_use $others
+  set_dont_use_cells
+  return -options $options $result
+}
+
 # An SDC that names an object that does not exist stops the stage, as an error would. Seen to fail with a
 # set_false_path from a pin that does not exist appended to a copy of the partition's SDC (STA-0363).
 proc read_constraints {path} {

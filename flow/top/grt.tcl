@@ -56,7 +56,7 @@ foreach corner {ss ff} {
 }
 report_corners grt_hold_view $out/reports/grt_hold_view.txt
 global_route -start_incremental
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
+repair_hold_with_list -hold_margin $grt_hold_margin -setup_margin $stage_margin(grt)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_hold.rpt
 file delete $out/grt_hold_ss.spef $out/grt_hold_ff.spef
