@@ -69,11 +69,11 @@
       "+test=backpressure +seed=1",
       "+test=rounds1",
       "+test=registers",
-      "+test=syndrome",
       "+test=gated_reset +verilator+rand+reset+2",
       "+test=restart",
-      "+test=ahb_reset",
-      "+test=config_restore"
+      "+test=config_restore",
+      "+test=late_abort",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -166,7 +166,7 @@ value.
      - ``[0] BUSY`` a block is loaded or being decoded, ``[1] PASSED`` the last finished block passed the
        syndrome check, ``[2] ABORTED`` the last event from the core was a core reset, ``[3] SYNCING`` a
        configuration is on its way to the core, ``[4] HALTED`` soft input is held closed after a core reset
-       (write 1 to restart)
+       (write 1 to restart, taken while ``ABORT`` is 0)
    * - 0x10
      - ``IRQ_STATUS``
      - W1C
@@ -188,7 +188,8 @@ value.
      - 0x00000000
      - ``[15:0]`` finished blocks that failed the syndrome check, wrapping
 
-``irq`` is 1 where ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and 0 while ``fabric_rst_n`` is low.
+``irq`` is 1 where ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is 0 from the moment ``fabric_rst_n`` falls until
+the fabric's synchronized reset is released, also after a pulse that holds no ``fabric_clk`` edge.
 
 A block passes the syndrome check when its hard decisions satisfy every row check and every column check
 (specification, sections Syndrome check and Column-check flag). ``SYNCING`` falls when the core's
@@ -205,15 +206,18 @@ core therefore keeps ``soft_in_ready`` at 0 after every core reset, power-up inc
 When the reset ends the core reports the abort, which sets ``ABORTED``, ``HALTED`` and the ``ABORT`` interrupt.
 Software then:
 
+- clears ``ABORT`` in ``IRQ_STATUS``,
 - returns the source to the first beat of a block and the sink to the first beat of a result, discarding the
   beats that either side moved since the last block boundary,
 - writes 1 to ``STATUS.HALTED``.
 
-``soft_in_ready`` can rise once ``HALTED`` reads 0. Software answers every ``ABORT`` this way and writes
-``HALTED`` only after ``ABORTED`` or ``ABORT`` has been seen, since a write made before the abort arrives is
-overtaken by it and the core stays closed. A second core reset before the restart raises ``ABORT`` again and is
-answered the same way. The source and the sink are then already at a block boundary, since no beat moves while the
-port is closed. A write of 1 while ``HALTED`` reads 0 has no effect.
+``soft_in_ready`` can rise once ``HALTED`` reads 0. A write of 1 to ``HALTED`` is taken only while ``ABORT`` is 0
+in ``IRQ_STATUS``, and an abort that arrives in the same cycle as the write wins. Software answers every ``ABORT``
+this way. A second core reset before the restart raises ``ABORT`` again. If it arrives before software clears
+``ABORT``, one answer serves both. If it arrives later, the write of ``HALTED`` finds ``ABORT`` set and is ignored,
+and software answers the new ``ABORT`` the same way. So a restart that was issued before an abort could be seen
+never restarts the core after that abort. The source and the sink are then already at a block boundary, since no
+beat moves while the port is closed. A write of 1 while ``HALTED`` reads 0 has no effect.
 
 A fabric reset sets ``HALTED`` to 1 until the core has answered the reset configuration. A running core then clears
 it. A core that is still waiting for its restart raises ``ABORT`` again, and software restarts it as above.
@@ -242,11 +246,13 @@ Where requests meet
      - the bit is set (the event wins)
    * - ``DONE`` and ``ABORT`` in one cycle
      - both bits are set
-   * - a soft-input beat offered while ``core_rst_n`` is low, or in the cycle in which it falls
+   * - a soft-input beat offered while ``core_rst_n`` is low, in the cycle in which it falls, or at the first
+       ``core_clk`` edge after it falls (also after a pulse that holds no edge)
      - not accepted. The block is aborted, and no beat is accepted until software has restarted the core. The
        source then offers the block again from beat 0. The rule that ``soft_in_data`` holds still until accepted
        does not apply across a core reset
-   * - a hard-output beat during a core reset
+   * - a hard-output beat during a core reset, or at the first ``core_clk`` edge after ``core_rst_n`` falls (also
+       after a pulse that holds no edge)
      - not offered. The block is aborted, and its remaining beats are never sent
    * - a core reset soon after a block's last hard-output beat, before its done status has crossed
      - the block may be reported by ``ABORT`` alone, without ``DONE`` and without counting in ``BLOCK_COUNT``
@@ -273,8 +279,9 @@ Where requests meet
        falls, closes soft input, and starts no block until the reset configuration has arrived. The block then
        runs with the reset configuration. A block whose first pass started before that edge keeps the
        configuration that it sampled
-   * - a write of 1 to ``HALTED`` in the same cycle as the abort of a core reset arrives
-     - the abort wins and ``HALTED`` stays 1
+   * - a write of 1 to ``HALTED`` in the same cycle as the abort of a core reset arrives, or while ``ABORT`` is 1
+       in ``IRQ_STATUS``
+     - the write is ignored and ``HALTED`` stays 1
    * - the pass-through bus during either reset
      - unaffected: ``pass_out_`` equals ``pass_in_`` of two ``fabric_clk`` edges before
    * - the first cycle after ``core_rst_n`` rises

@@ -453,7 +453,8 @@ Clock-domain crossings
 - Two levels cross into the core through a two-flop ``synchronizer`` each: the fabric's synchronized reset, and
   ``HALTED``. The core reads ``HALTED`` only after the handshake of its abort message has completed. The register
   file sets ``HALTED`` one ``fabric_clk`` edge after it takes the abort, which is before its acknowledge can fall,
-  so the core never sees a value from before the abort.
+  so the core never sees a value from before the abort. A write of ``HALTED`` is taken only while ``ABORT`` is 0
+  in ``IRQ_STATUS``, so a restart issued before software could see a later abort does not answer it.
 - After its own reset, each sender keeps its request low and its data still for at least 12 of its own cycles,
   and then until its synchronized acknowledge reads 0. A reset pulse can be shorter than a period of the other
   clock, so without this rule the receiver could miss the low request and lose the message. The acknowledge
@@ -464,8 +465,8 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released synchronously by a
 ``reset_synchronizer`` of two flops in each domain. Every other flop has a synchronous reset or none. The outputs
-``soft_in_ready``, ``hard_out_valid`` and ``irq`` are gated by the raw reset input of their domain, so no transfer
-completes at the first clock edge after a reset is asserted between two edges. ``ahb_hreadyout`` is gated the same
+``soft_in_ready``, ``hard_out_valid`` and ``irq`` are gated by the raw reset input of their domain and by its
+synchronized reset, so no transfer completes at the first clock edge after a reset is asserted between two edges. ``ahb_hreadyout`` is gated the same
 way, but only in a data phase addressed to the block. A flop with no reset records whether the current data phase
 is ours, so ``ahb_hreadyout`` stays high during a reset when the bus is idle or busy elsewhere, as AHB-Lite
 expects.
@@ -473,7 +474,8 @@ expects.
 - A core reset alone aborts the block in progress, including its load or unload, and discards the core copy of the
   configuration. When it ends, the core sends a status with the aborted flag. The fabric side sets ``HALTED`` and
   sends the current configuration again. The core accepts soft input only once it holds a configuration and
-  software has written ``HALTED``, after returning the source and the sink to a block boundary. Neither port marks
+  software has cleared ``ABORT`` and written ``HALTED``, after returning the source and the sink to a block
+  boundary. Neither port marks
   a block boundary, so without this step a source that did not see the reset would carry on mid-block.
 - A fabric reset alone returns the registers to their reset values, with ``HALTED`` at 1 until the core's answer to
   the reset configuration. The core discards its copy of the configuration as soon as the synchronized fabric

@@ -2,8 +2,24 @@ Verification notes
 ==================
 
 The top testbench (``tb/ldpc_top_tb.sv``) runs twelve scenarios against the reference model, listed in the bench
-entries of ``design.json``. The partition testbench (``tb/ldpc_partition_tb.sv``) drives partition 0 alone and has
-two runs:
+entries of ``design.json``. Sign-off accepts at most twelve, so the block that one round corrects in its last
+iteration is the first block of ``+test=gated_reset``, and the AHB-Lite accesses that meet a fabric reset with no
+block loaded open ``+test=fabric_reset``. Two runs check reset races at the registers and the ports:
+
+- ``+test=late_abort`` completes a restart that software wrote for one ``ABORT`` 0 to 4 ``fabric_clk`` edges after
+  a later abort has landed, first after two core resets and then after a core reset whose abort a fabric reset
+  makes the core send again. ``HALTED`` must stay 1 and no soft-input beat may move until software has answered
+  the latest ``ABORT``. The block is then decoded and checked against the model.
+- ``+test=reset_pulse`` drops ``core_rst_n`` for a pulse that holds no ``core_clk`` edge during a load and during an
+  unload, and ``fabric_rst_n`` for one that holds no ``fabric_clk`` edge while ``DONE`` is pending and enabled. No
+  beat may move and ``irq`` must be 0 at the first edge after the pulse. Each pulse is answered as the interface
+  describes, and the next block is checked against the model.
+
+The abort's edge is read from ``irq`` with only ``ABORT`` enabled, and it moves with the phase of the two clocks.
+``+test=late_abort`` therefore aims each restart with the latency measured on the abort before it, and repeats a
+case until its edge has been reached.
+
+The partition testbench (``tb/ldpc_partition_tb.sv``) drives partition 0 alone and has two runs:
 
 - ``+seed=1`` checks every result word of five passes of the noisy and the syndrome blocks against the model, after
   a row pass that a core reset cuts after 100 result words.
@@ -53,4 +69,7 @@ were backed by side-by-side simulation of a mutated and a clean partition (every
 
 Known gaps: ``+test=check_flag`` reaches 24 of the 1,536 lane and check pairs of the column flag, and its lanes
 were chosen to include the two pairs that the draw found, so another draw is likely to find other unchecked pairs.
-All runs of a level take 52 to 56 s together, against sign-off's advised 40 s.
+All runs of a level take 52 to 56 s together, against sign-off's advised 40 s. The second case of
+``+test=late_abort`` clears the first ``ABORT`` two edges after it lands, so it needs the repeated abort to land later
+than that (7 or 8 edges in the runs). If the crossing became faster, the run would wait for a second rise of ``irq``
+that never comes and end on its watchdog.

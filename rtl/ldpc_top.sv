@@ -436,8 +436,9 @@ module ldpc_top (
     .write_data      (channel_write_data)
   );
 
-  // The raw reset closes the port from the moment it falls
-  assign soft_in_ready = soft_ready & core_rst_n;
+  // The raw reset closes the port from the moment it falls, and the synchronized reset keeps it closed through the
+  // first edge after it, at which the ready register still holds its old value
+  assign soft_in_ready = soft_ready & core_rst_n & core_reset_n;
 
   // HARD OUTPUT
   logic unload_start;
@@ -463,7 +464,8 @@ module ldpc_top (
     .hard_out_ready    (hard_out_ready)
   );
 
-  assign hard_out_valid = hard_valid & core_rst_n;
+  // Gated as soft_in_ready is
+  assign hard_out_valid = hard_valid & core_rst_n & core_reset_n;
 
   // SEQUENCER
   logic        fabric_running;
@@ -615,7 +617,8 @@ module ldpc_top (
     .irq              (interrupt)
   );
 
-  assign irq = interrupt & fabric_rst_n;
+  // Gated as soft_in_ready is, by the fabric's raw and synchronized resets
+  assign irq = interrupt & fabric_rst_n & fabric_reset_n;
 
   // PASS-THROUGH BUS
   pass_through_pipe u_pass_through_pipe (

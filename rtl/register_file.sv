@@ -59,7 +59,9 @@ module register_file (
   assign config_write = write_valid & (access_address == ADDRESS_CONFIG || access_address == ADDRESS_LLR_TABLE);
   assign irq_clear = (write_valid && access_address == ADDRESS_IRQ_STATUS) ? write_data[1:0] : 2'b00;
   assign rounds_legal = write_data[2:0] >= 3'd1 && write_data[2:0] <= 3'd4;
-  assign restart = write_valid && access_address == ADDRESS_STATUS && write_data[4];
+  // A restart is taken only while no ABORT waits in IRQ_STATUS, so that a write issued before an abort could be
+  // seen does not answer it
+  assign restart = write_valid && access_address == ADDRESS_STATUS && write_data[4] && !irq_status[1];
 
   // CONFIGURATION
   always_ff @(posedge clk) begin
@@ -138,7 +140,8 @@ module register_file (
   // RESTART AFTER A CORE RESET
   // Set by every abort, which arrives before the core reads this flag, and
   // held through a fabric reset until the core reports that it is running.
-  // An abort in the same cycle as a restart wins.
+  // An abort in the same cycle as a restart wins, and a restart while ABORT
+  // is pending is ignored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halted <= 1'b1;

@@ -12,6 +12,7 @@ module ldpc_top_tb;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam logic [255:0] UNLOADED = {8{32'h1F2E3D4C}};
   localparam int AHB_LIMIT = 500;
+  localparam int ABORT_EDGES = 13;               // fabric_clk edges from core_rst_n rising to ABORT
 
   localparam logic [31:0] ADDRESS_ID = 32'h00;
   localparam logic [31:0] ADDRESS_CONFIG = 32'h04;
@@ -189,6 +190,14 @@ module ldpc_top_tb;
   longint fabric_released_cycle = -100;
   longint last_completion_cycle = 0;
 
+  // RESET AND INTERRUPT EDGES
+  bit core_reset_fell = 1'b0;             // since the last core_clk edge
+  bit fabric_reset_fell = 1'b0;           // since the last fabric_clk edge
+  int irq_release_edges = 0;              // fabric_clk edges until the synchronized reset is released
+  longint core_rise_fabric_cycle = 0;     // fabric_cycle when core_rst_n last rose
+  longint irq_rise_cycle = 0;             // fabric edge after which irq last rose
+  int irq_rises = 0;
+
   // PASS-THROUGH HISTORY
   logic [512:0] pass_sampled [2];
   logic [512:0] pass_next = '0;
@@ -299,7 +308,11 @@ module ldpc_top_tb;
     if (!core_rst_n) begin
       if (soft_in_ready) fail("soft_in_ready is 1 at a core_clk edge while core_rst_n is low");
       if (hard_out_valid) fail("hard_out_valid is 1 at a core_clk edge while core_rst_n is low");
+    end else if (core_reset_fell) begin
+      if (soft_in_valid && soft_in_ready) fail("a soft-input beat was taken at the first core_clk edge after a core reset pulse");
+      if (hard_out_valid) fail("hard_out_valid is 1 at the first core_clk edge after a core reset pulse");
     end
+    core_reset_fell = 1'b0;
     soft_edge();
     hard_edge();
     if (watchdog_cycle != 0 && core_cycle > watchdog_cycle) begin
@@ -307,6 +320,10 @@ module ldpc_top_tb;
       finish_run();
     end
   end
+
+  always @(negedge core_rst_n) core_reset_fell = 1'b1;
+
+  always @(posedge core_rst_n) core_rise_fabric_cycle = fabric_cycle;
 
   // Inputs change on the falling edge, so the design and the bench sample the same values at the rising edge.
   always @(negedge core_clk) begin
@@ -461,6 +478,7 @@ module ldpc_top_tb;
     // slave's address-phase flops have no reset, so it is judged once it has been ready after power-on.
     if (fabric_cycle > 2) begin
       if (!fabric_rst_n && irq) fail("irq is 1 at a fabric_clk edge while fabric_rst_n is low");
+      if (fabric_rst_n && fabric_reset_fell && irq) fail("irq is 1 at the first fabric_clk edge after a fabric reset pulse");
       if (fabric_settled && !fabric_rst_n && data_phase_ours && ahb_hreadyout)
         fail("ahb_hreadyout is 1 in a data phase of the block while fabric_rst_n is low");
       if (fabric_settled && !data_phase_ours && !ahb_hreadyout) fail("ahb_hreadyout is 0 outside a data phase of the block");
@@ -475,6 +493,22 @@ module ldpc_top_tb;
       last_completion_cycle = fabric_cycle;
     end
     if (ahb_hsel && ahb_htrans[1] && ahb_hready) data_phase_ours = 1'b1;
+    fabric_reset_fell = 1'b0;
+    if (!fabric_rst_n) irq_release_edges = 2;
+    else if (irq_release_edges > 0) irq_release_edges--;
+  end
+
+  // The reset synchronizer releases the fabric two edges after fabric_rst_n rises, and irq stays 0 until then.
+  always @(negedge fabric_rst_n) begin
+    fabric_reset_fell = 1'b1;
+    irq_release_edges = 2;
+  end
+
+  always @(posedge irq) begin
+    irq_rises++;
+    irq_rise_cycle = fabric_cycle;
+    if (fabric_cycle > 2 && irq_release_edges > 0)
+      fail("irq rose during a fabric reset, before the synchronized reset was released");
   end
 
   always @(negedge fabric_clk) begin
@@ -739,14 +773,16 @@ module ldpc_top_tb;
     end
     repeat (4) @(posedge fabric_clk);
     reg_expect(ADDRESS_ID, 32'hFFFFFFFF, ID_VALUE, "ID after power-on");
+    reg_poll(ADDRESS_IRQ_STATUS, ABORT, ABORT, 200, "power-on: ABORT when the core reset ends");
     wait_config_synced();
     restart_core("power-on");
   endtask
 
-  // Software's answer to a core reset: once the abort is seen, the source and the sink go back to a block
-  // boundary and HALTED is written with 1.
+  // Software's answer to a core reset: once the abort is seen, ABORT is cleared, the source and the sink go back
+  // to a block boundary and HALTED is written with 1.
   task automatic restart_core(input string what);
     reg_poll(ADDRESS_STATUS, ABORTED | HALTED, ABORTED | HALTED, 200, {what, ": STATUS.ABORTED and HALTED before the restart"});
+    reg_write(ADDRESS_IRQ_STATUS, ABORT);
     if (!source_told) begin
       abort_core_traffic();
       rewind_source();
@@ -789,11 +825,11 @@ module ldpc_top_tb;
       "backpressure": run_backpressure();
       "rounds1": run_rounds1();
       "registers": run_registers();
-      "syndrome": run_syndrome();
       "gated_reset": run_gated_reset();
       "restart": run_restart();
-      "ahb_reset": run_ahb_reset();
       "config_restore": run_config_restore();
+      "late_abort": run_late_abort();
+      "reset_pulse": run_reset_pulse();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     repeat (20) @(posedge fabric_clk);
@@ -849,7 +885,6 @@ module ldpc_top_tb;
     load_result(CLEAN, 1, clean);
     load_result(NOISY, 1, noisy);
     power_on(1'b0, 0);
-    reg_poll(ADDRESS_IRQ_STATUS, ABORT, ABORT, 200, "power-on: ABORT when the core reset ends");
     reg_expect(ADDRESS_STATUS, ABORTED | BUSY, ABORTED, "power-on: STATUS after the core reset ended");
     reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
     reg_write(ADDRESS_IRQ_ENABLE, DONE | ABORT);
@@ -911,15 +946,17 @@ module ldpc_top_tb;
     reg_expect(ADDRESS_FAIL_COUNT, 32'hFFFFFFFF, expected_fail_count, "FAIL_COUNT after a block ended by a core reset");
   endtask
 
-  // Fabric resets alone while a block decodes and while it unloads: a write and a read whose data phases meet a
-  // reset, a read in the first cycle after a reset, and a read started during a reset. The block keeps the
-  // configuration that it sampled, and its DONE is taken once the last reset has ended.
+  // Fabric resets alone, first around single AHB-Lite accesses with no block loaded, then while a block decodes
+  // and while it unloads: a write and a read whose data phases meet a reset, a read in the first cycle after a
+  // reset, and a read started during a reset. The block keeps the configuration that it sampled, and its DONE is
+  // taken once the last reset has ended.
   task automatic run_fabric_reset();
     int noisy;
     logic [31:0] value;
     bit completed;
     load_result(NOISY, 1, noisy);
     power_on(1'b0, 0);
+    ahb_reset_accesses();
     reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
     reg_write(ADDRESS_IRQ_ENABLE, DONE | ABORT);
     drop_core_reset(0.3);
@@ -1048,6 +1085,202 @@ module ldpc_top_tb;
     check_done("block after the second restart", 1'b0);
   endtask
 
+  // A restart that software wrote for one abort, completing just after a later abort has landed, must be ignored,
+  // since the source and the sink are rewound once more when that abort is answered. The abort lands where irq
+  // rises with only ABORT enabled. Its edge after a core reset moves with the phase of the two clocks, so the
+  // write is aimed with the latency of the abort before and the edge that it met is measured afterwards.
+  task automatic wait_abort_landed(input int rises, input string what);
+    arm_watchdog(2000, what);
+    wait (irq_rises >= rises);
+  endtask
+
+  task automatic check_abort_latency(input string what);
+    if (irq_rise_cycle - core_rise_fabric_cycle > ABORT_EDGES)
+      fail($sformatf("%s: ABORT was set %0d fabric_clk edges after core_rst_n rose, more than %0d", what,
+                     irq_rise_cycle - core_rise_fabric_cycle, ABORT_EDGES));
+  endtask
+
+  task automatic expect_still_halted(input string what, input longint accepted);
+    reg_expect(ADDRESS_STATUS, ABORTED | HALTED, ABORTED | HALTED, {what, ": STATUS after the restart that the abort overtook"});
+    reg_expect(ADDRESS_IRQ_STATUS, ABORT, ABORT, {what, ": IRQ_STATUS.ABORT of the later abort"});
+    repeat (300) @(posedge core_clk);
+    if (soft_accepted != accepted)
+      fail($sformatf("%s: %0d soft beats were taken before software answered the latest ABORT", what,
+                     soft_accepted - accepted));
+    if (soft_in_ready) fail({what, ": soft_in_ready is 1 before software answered the latest ABORT"});
+  endtask
+
+  // Two core resets, the second one dropped four fabric cycles after software has cleared the first ABORT.
+  task automatic overtaken_restart(input int aim, inout longint latency, output longint offset);
+    longint accepted;
+    longint target;
+    int rises;
+    string what;
+    what = $sformatf("restart aimed at %0d edges after the second abort", aim);
+    arm_watchdog(4 * SOFT_BEATS, "load before the first core reset");
+    wait (soft_beat >= 200);
+    rises = irq_rises;
+    drop_core_reset(0.37);
+    raise_core_reset(2, 0.41);
+    wait_abort_landed(rises + 1, "ABORT of the first core reset");
+    check_abort_latency(what);
+    if (latency == 0) latency = irq_rise_cycle - core_rise_fabric_cycle;
+    reg_expect(ADDRESS_IRQ_STATUS, ABORT, ABORT, {what, ": IRQ_STATUS.ABORT of the first core reset"});
+    reg_write(ADDRESS_IRQ_STATUS, ABORT);
+    abort_core_traffic();
+    rewind_source();
+
+    repeat (4) @(posedge fabric_clk);
+    rises = irq_rises;
+    accepted = soft_accepted;
+    drop_core_reset(0.29);
+    raise_core_reset(2, 0.53);
+    target = core_rise_fabric_cycle + latency + aim;
+    wait (fabric_cycle >= target - 2);
+    reg_write(ADDRESS_STATUS, HALTED);
+    @(negedge fabric_clk);
+    wait_abort_landed(rises + 1, "ABORT of the second core reset");
+    check_abort_latency(what);
+    offset = last_completion_cycle - irq_rise_cycle;
+    latency = irq_rise_cycle - core_rise_fabric_cycle;
+    $display("%s: the abort landed %0d fabric edges after core_rst_n rose, and the restart completed at offset %0d from it",
+             what, latency, offset);
+    what = $sformatf("restart %0d fabric edges after the second abort", offset);
+    expect_still_halted(what, accepted);
+    restart_core(what);
+  endtask
+
+  // One core reset with a fabric reset while its abort crosses. The core sends the abort again once it sees the
+  // fabric reset, so a second ABORT lands a few edges after the first.
+  task automatic repeated_abort(input int aim, inout longint spacing, output longint offset);
+    longint accepted;
+    longint first;
+    int rises;
+    string what;
+    what = $sformatf("restart aimed at %0d edges after the repeated abort", aim);
+    arm_watchdog(4 * SOFT_BEATS, "load before the core reset");
+    wait (soft_beat >= 200);
+    rises = irq_rises;
+    drop_core_reset(0.37);
+    accepted = soft_accepted;
+    raise_core_reset(2, 0.41);
+    wait (fabric_cycle >= core_rise_fabric_cycle + 7);
+    drop_fabric_reset_now(0.6);
+    raise_fabric_reset(1, 0.4, 1'b0);
+    reg_write(ADDRESS_IRQ_ENABLE, ABORT);
+    if (irq_rises != rises || irq) fail({what, ": the abort landed before IRQ_ENABLE was written again"});
+
+    wait_abort_landed(rises + 1, "ABORT after the fabric reset");
+    first = irq_rise_cycle;
+    reg_write(ADDRESS_IRQ_STATUS, ABORT);
+    abort_core_traffic();
+    rewind_source();
+    wait (fabric_cycle >= first + spacing + aim - 2);
+    reg_write(ADDRESS_STATUS, HALTED);
+    @(negedge fabric_clk);
+    wait_abort_landed(rises + 2, "repeated ABORT");
+    offset = last_completion_cycle - irq_rise_cycle;
+    spacing = irq_rise_cycle - first;
+    $display("%s: the first abort landed %0d fabric edges after core_rst_n rose, the second %0d edges later, and the restart completed at offset %0d from it",
+             what, first - core_rise_fabric_cycle, spacing, offset);
+    what = $sformatf("restart %0d fabric edges after the repeated abort", offset);
+    expect_still_halted(what, accepted);
+    set_config(1, DEFAULT_LLR_TABLE);
+    restart_core(what);
+  endtask
+
+  task automatic run_late_abort();
+    int noisy;
+    longint latency;
+    longint spacing;
+    longint offset;
+    bit [4:0] reached;
+    bit [2:1] repeated_reached;
+    load_result(NOISY, 1, noisy);
+    power_on(1'b0, 0);
+    reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
+    reg_write(ADDRESS_IRQ_ENABLE, ABORT);
+    set_config(1, DEFAULT_LLR_TABLE);
+    source_told = 1'b0;
+    queue_block(noisy);
+
+    // Restart 0 to 4 edges after the second abort, each until reached
+    latency = 0;
+    reached = '0;
+    for (int trial = 0; trial < 10 && reached != 5'b11111; trial++) begin
+      int aim;
+      aim = 0;
+      while (reached[aim]) aim++;
+      overtaken_restart(aim, latency, offset);
+      if (offset >= 0 && offset <= 4) reached[offset] = 1'b1;
+    end
+    if (reached != 5'b11111) fail($sformatf("the overtaken restart did not reach every edge 0 to 4 after the abort (%b)", reached));
+
+    // Restart 1 and 2 edges after the repeated abort
+    spacing = 0;
+    repeated_reached = '0;
+    for (int trial = 0; trial < 6 && repeated_reached != 2'b11; trial++) begin
+      repeated_abort(repeated_reached[1] ? 2 : 1, spacing, offset);
+      if (offset >= 1 && offset <= 2) repeated_reached[offset] = 1'b1;
+    end
+    if (repeated_reached != 2'b11)
+      fail($sformatf("the restart did not reach edges 1 and 2 after the repeated abort (%b)", repeated_reached));
+
+    wait_blocks_done(1, 2 * CYCLE_LIMIT, "block after the overtaken restarts");
+    reg_write(ADDRESS_IRQ_ENABLE, DONE);
+    check_done("block after the overtaken restarts", 1'b0);
+  endtask
+
+  // Reset pulses that fall and rise between two rising clock edges. The registers behind a port are reset only at
+  // the next edge, and no transfer may complete there.
+  // The core pulse lasts from 0.65 to 0.9 of a period after an edge at which a beat would otherwise move, after
+  // the bench has driven its inputs on the falling edge.
+  task automatic core_pulse_after(input bit soft_side, input string what);
+    forever begin
+      @(posedge core_clk);
+      #(0.6 * core_period_ns);
+      if (soft_side ? soft_in_valid && soft_in_ready : hard_out_valid && hard_out_ready) break;
+    end
+    drop_core_reset_now(0.05 * core_period_ns);
+    raise_core_reset(0, 0.25 * core_period_ns);
+    check_abort(what, 0);
+  endtask
+
+  task automatic run_reset_pulse();
+    int noisy;
+    load_result(NOISY, 1, noisy);
+    power_on(1'b0, 0);
+    reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
+    reg_write(ADDRESS_IRQ_ENABLE, DONE | ABORT);
+    set_config(1, DEFAULT_LLR_TABLE);
+
+    queue_block(noisy);
+    arm_watchdog(4 * SOFT_BEATS, "load before the core reset pulse");
+    wait (soft_beat >= 300);
+    core_pulse_after(1'b1, "core reset pulse during a load");
+
+    wait_blocks_loaded(1, 4 * SOFT_BEATS, "load after the core reset pulse");
+    arm_watchdog(CYCLE_LIMIT, "unload before the core reset pulse");
+    wait (hard_beat >= 100);
+    core_pulse_after(1'b0, "core reset pulse during an unload");
+
+    queue_block(noisy);
+    wait_blocks_done(1, 2 * CYCLE_LIMIT, "block before the fabric reset pulse");
+    reg_poll(ADDRESS_IRQ_STATUS, DONE, DONE, 100, "DONE before the fabric reset pulse");
+    expect_irq(1'b1, "DONE pending and enabled before the fabric reset pulse");
+
+    // From 0.6 to 1.9 ns after a fabric_clk edge
+    drop_fabric_reset(0.6);
+    raise_fabric_reset(0, 1.3, 1'b0);
+    check_reset_values("after a fabric reset pulse", 1'b1, 32'h0);
+
+    set_config(1, DEFAULT_LLR_TABLE);
+    reg_write(ADDRESS_IRQ_ENABLE, DONE);
+    queue_block(noisy);
+    wait_blocks_done(2, 2 * CYCLE_LIMIT, "block after the fabric reset pulse");
+    check_done("block after the fabric reset pulse", 1'b0);
+  endtask
+
   // Address phase accepted during a fabric reset behind another slave's data phase, then reset pulses with no
   // fabric_clk edge inside the data phase of a write and of a read. The master samples ahb_hready just before
   // the rising edge. Each access must be performed after the reset, never answered OKAY with nothing done.
@@ -1080,11 +1313,8 @@ module ldpc_top_tb;
     fail($sformatf("AHB-Lite data phase at %h not completed in %0d fabric cycles", address, AHB_LIMIT));
   endtask
 
-  task automatic run_ahb_reset();
+  task automatic ahb_reset_accesses();
     logic [31:0] value;
-    power_on(1'b0, 0);
-    reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
-
     reg_write(ADDRESS_LLR_TABLE, 32'h1234);
     drop_fabric_reset(0.6);
     repeat (2) @(posedge fabric_clk);
@@ -1371,26 +1601,12 @@ module ldpc_top_tb;
     check_done("failing block", 1'b0);
   endtask
 
-  // A block that one round corrects, although a column check of the last iteration reads odd parity and its own
-  // update corrects the sign. The decisions that leave satisfy every check, so the block must pass.
-  task automatic run_syndrome();
-    int corrected;
-    load_result(SYNDROME, 1, corrected);
-    power_on(1'b0, 0);
-    reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
-    reg_write(ADDRESS_IRQ_ENABLE, DONE);
-    program_for(corrected);
-    queue_block(corrected);
-    wait_blocks_done(1, 2 * CYCLE_LIMIT, "block corrected in its last iteration");
-    if (!expected_pass(corrected)) fail("the model fails a block whose decisions satisfy every check");
-    check_done("block corrected in its last iteration", 1'b0);
-  endtask
-
   // Started with every flop of the design at a random value, which the run's plusargs ask of the simulator.
   // Flops behind a closed clock gate see no edge during a reset, so they keep what they held. The first block
   // shows the state after power-on, the second one a core reset in the last column pass. 7,330 cycles after the
   // load the lanes are between two final writes of a column group, with its check parities half added and their
-  // clock gate closed.
+  // clock gate closed. One round corrects the block, although a column check of the last iteration reads odd
+  // parity and its own update corrects the sign. The decisions that leave satisfy every check, so it must pass.
   task automatic run_gated_reset();
     int corrected;
     load_result(SYNDROME, 1, corrected);
@@ -1400,6 +1616,7 @@ module ldpc_top_tb;
     program_for(corrected);
     queue_block(corrected);
     wait_blocks_done(1, 2 * CYCLE_LIMIT, "first block after a random power-on state");
+    if (!expected_pass(corrected)) fail("the model fails a block whose decisions satisfy every check");
     check_done("first block after a random power-on state", 1'b0);
 
     queue_block(corrected);
