@@ -108,15 +108,17 @@ Soft input
 ----------
 
 A beat is transferred at a rising edge of ``core_clk`` where ``soft_in_valid`` and ``soft_in_ready`` are both 1.
-``soft_in_data`` must not change while ``soft_in_valid`` is 1 and the beat has not been accepted. A block is 1,536
-beats in row-major order: beat ``n`` holds bits ``128 x (n % 24)`` to ``128 x (n % 24) + 127`` of row ``n / 24``.
+``soft_in_data`` must not change while ``soft_in_valid`` is 1 and the beat has not been accepted. The source may
+lower ``soft_in_valid`` before the beat is accepted. A block is 1,536 beats in row-major order: beat ``n`` holds
+bits ``128 x (n % 24)`` to ``128 x (n % 24) + 127`` of row ``n / 24``.
 Soft read ``i`` of a beat is in bits ``2i+1:2i``, the hard bit in bit ``2i`` and the reliability bit in bit
 ``2i+1``.
 
 ``soft_in_ready`` is 0 while ``core_rst_n`` is low (from the moment it falls, not from the next edge), after
-every core reset until software has restarted the core (see Restart after a core reset), while the core holds no
-configuration, and from the last beat of a block until its last column pass has ended. There is no other limit, so
-the next block's beats are taken while the previous block unloads.
+every core reset until software has restarted the core (see Restart after a core reset), from the cycle after the
+core has dropped its configuration until the cycle after it holds one again, and from the last beat of a block
+until its last column pass has ended. After that pass it opens again no later than the block's first hard-output
+beat is offered. There is no other limit, so the next block's beats are taken while the previous block unloads.
 
 Hard output
 -----------
@@ -125,7 +127,8 @@ A beat is transferred at a rising edge of ``core_clk`` where ``hard_out_valid`` 
 A block's result is 768 beats in row-major order: beat ``n`` holds the decisions of bits ``256 x (n % 12)`` to
 ``256 x (n % 12) + 255`` of row ``n / 12``, bit ``i`` of the beat being bit ``256 x (n % 12) + i``. A decision is
 1 where the decoder decided a 1. ``hard_out_data`` holds still while ``hard_out_valid`` is 1 and the beat is not
-accepted. ``hard_out_valid`` is 0 while ``core_rst_n`` is low.
+accepted. ``hard_out_valid`` stays 1 until the beat is accepted, except during a core reset, and is 0 while
+``core_rst_n`` is low.
 
 Registers
 ---------
@@ -163,10 +166,11 @@ value.
      - ``STATUS``
      - RO, bit 4 W1C
      - 0x00000010
-     - ``[0] BUSY`` a block is loaded or being decoded, ``[1] PASSED`` the last finished block passed the
-       syndrome check, ``[2] ABORTED`` the last event from the core was a core reset, ``[3] SYNCING`` a
-       configuration is on its way to the core, ``[4] HALTED`` soft input is held closed after a core reset
-       (write 1 to restart, taken while ``ABORT`` is 0)
+     - ``[0] BUSY`` a block is being loaded, decoded or unloaded (from its first accepted beat to its
+       ``DONE``), ``[1] PASSED`` the last finished block passed the syndrome check, ``[2] ABORTED`` the last
+       event from the core was a core reset, ``[3] SYNCING`` a configuration is on its way to the core,
+       ``[4] HALTED`` soft input is held closed after a core reset (write 1 to restart, taken while ``ABORT``
+       is 0)
    * - 0x10
      - ``IRQ_STATUS``
      - W1C
@@ -192,11 +196,36 @@ value.
 the fabric's synchronized reset is released, also after a pulse that holds no ``fabric_clk`` edge.
 
 A block passes the syndrome check when its hard decisions satisfy every row check and every column check
-(specification, sections Syndrome check and Column-check flag). ``SYNCING`` falls when the core's
-acknowledge has returned, by which time the core holds the new configuration.
+(specification, sections Syndrome check and Column-check flag). Every write to ``CONFIG`` or ``LLR_TABLE`` sends
+the configuration, even one that changes no value. ``SYNCING`` falls when the core's acknowledge has returned, by
+which time the core holds the new configuration.
 
 The block's ``DONE`` event is raised when its last hard-output beat has been accepted. ``BUSY`` then falls unless
-the next block has begun to load.
+the next block has begun to load. A block's first pass starts at most 21 ``core_clk`` cycles after the later of its
+last soft-input beat and the previous block's last hard-output beat, or after the configuration arrives.
+
+Status and configuration cross between the clock domains as four-phase handshakes. The bounds below hold at the
+rated clocks and allow one extra receiving edge at every synchronizer, a message that waits behind another in the
+same crossing, and the settling of a crossing after a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted from
+     - at most, ``fabric_clk`` cycles
+   * - ``DONE`` set in ``IRQ_STATUS``
+     - the block's last hard-output beat is accepted
+     - 19
+   * - ``ABORT`` set in ``IRQ_STATUS``
+     - ``core_rst_n`` rises, with the fabric out of reset
+     - 13
+   * - ``SYNCING`` falls
+     - a write to ``CONFIG`` or ``LLR_TABLE`` completes
+     - 12, or 23 when an earlier message is still crossing
+   * - ``BUSY`` and ``HALTED`` show the core's answer to the reset configuration
+     - ``fabric_rst_n`` rises
+     - 35
 
 Restart after a core reset
 --------------------------
@@ -257,11 +286,11 @@ Where requests meet
    * - a core reset soon after a block's last hard-output beat, before its done status has crossed
      - the block may be reported by ``ABORT`` alone, without ``DONE`` and without counting in ``BLOCK_COUNT``
    * - an AHB-Lite transfer whose data phase meets a fabric reset
-     - ``ahb_hreadyout`` is 0 from the moment ``fabric_rst_n`` falls until the slave's synchronized reset has been
-       released (three ``fabric_clk`` edges after ``fabric_rst_n`` rises), also after a pulse that holds no
-       ``fabric_clk`` edge. The transfer then completes normally: a write takes effect after the reset and a read
-       returns the value after the reset. The address-phase registers have no reset, so they keep the transfer
-       through the reset
+     - ``ahb_hreadyout`` is 0 from the moment ``fabric_rst_n`` falls, also after a pulse that holds no
+       ``fabric_clk`` edge. It rises at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises, so the transfer
+       completes at the fourth. The transfer then completes normally: a write takes effect after the reset and
+       a read returns the value after the reset. The address-phase registers have no reset, so they keep the
+       transfer through the reset
    * - an address phase to the block accepted while ``fabric_rst_n`` is low (``ahb_hready`` at 1 from another
        slave's data phase or an idle bus)
      - taken by the address-phase registers. Its data phase waits as above and completes normally after the
@@ -276,9 +305,9 @@ Where requests meet
      - not possible, as above. After the reset ends the core receives the reset configuration
    * - a block whose load completes during a fabric reset, or before the reset configuration has reached the core
      - the core discards its copy of the configuration at the third ``core_clk`` edge after ``fabric_rst_n``
-       falls, closes soft input, and starts no block until the reset configuration has arrived. The block then
-       runs with the reset configuration. A block whose first pass started before that edge keeps the
-       configuration that it sampled
+       falls and closes soft input at the fourth, and starts no block until the reset configuration has
+       arrived. The block then runs with the reset configuration. A block whose first pass started before that
+       edge keeps the configuration that it sampled
    * - a write of 1 to ``HALTED`` in the same cycle as the abort of a core reset arrives, or while ``ABORT`` is 1
        in ``IRQ_STATUS``
      - the write is ignored and ``HALTED`` stays 1
