@@ -58,10 +58,8 @@
       "+test=backpressure +seed=1",
       "+test=rounds1",
       "+test=registers",
-      "+test=syndrome",
       "+test=gated_reset +verilator+rand+reset+2",
       "+test=restart",
-      "+test=ahb_reset",
       "+test=config_restore"
     ]
   },

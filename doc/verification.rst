@@ -19,6 +19,16 @@ The abort's edge is read from ``irq`` with only ``ABORT`` enabled, and it moves 
 ``+test=late_abort`` therefore aims each restart with the latency measured on the abort before it, and repeats a
 case until its edge has been reached.
 
+``+test=rounds1`` ends with a block that the testbench builds itself instead of reading it from ``tests/cases``.
+Every read is an unreliable 0, which ``LLR_TABLE`` 0x97E0 maps to LLR 0, except segments 0 and 4 of row 37, which
+read as reliable ones. Every check then has at least two inputs at 0, so every message is 0 and each decision is
+the hard bit read. The reference model gives the same decisions at one and at four rounds. Row 37 stays a row
+codeword because every row check takes one bit of each segment, while the 128 columns that hold a single 1 fail
+their column checks. Both segments belong to partition 0, so the block must fail through partition 0's column flag
+alone. It follows a block that passes, so a column flag that keeps an old value shows in ``PASSED`` and
+``FAIL_COUNT`` whatever that value is. None of the blocks in ``tests/cases`` satisfies every row check while
+failing the column checks of one partition only, at any number of rounds.
+
 The partition testbench (``tb/ldpc_partition_tb.sv``) drives partition 0 alone and has two runs:
 
 - ``+seed=1`` checks every result word of five passes of the noisy and the syndrome blocks against the model, after
@@ -38,6 +48,11 @@ CI run of the frozen RTL, the benches catch 29 of 30 and 18 of 20 at the partiti
 the top. The survivors below change no output that a run can see. The arguments were made by reading the RTL and
 were backed by side-by-side simulation of a mutated and a clean partition (every output compared each cycle, about
 140,000 cycles). None was proved formally, and sign-off's own analysis left them undecided.
+
+Sign-off starts a mutant run with every flop at 1 wherever the run passes from that start, and every run of the
+top does. A flop without reset that a mutant never updates therefore reads 1 throughout. The column flags of the
+round sequencer (``check_ok``) are such flops, which is why the failing block of ``+test=rounds1`` is needed to
+catch a flag that is never taken.
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,9 @@ module ldpc_top_tb;
   localparam string DECISION = "hard";
   localparam string TABLE = "table";
   localparam string SYNDROME = "syndrome";
+  localparam string ERASED = "erased";           // built by the bench, not read from tests/cases
+  localparam logic [31:0] ERASED_TABLE = 32'h000097E0;
+  localparam int ERASED_ROW = 37;
 
   // CLOCKS, RESETS AND PORTS
   logic core_clk = 1'b0;
@@ -265,6 +268,43 @@ module ldpc_top_tb;
         || result_status[result * STATUS_WORDS + 1] > 100000 || result_status[result * STATUS_WORDS + 2] > 32'hFFFF
         || result_status[result * STATUS_WORDS + 3] != rounds)
       fail($sformatf("%s.status.hex is not PASSED, block cycles, LLR table and ROUNDS", stem));
+  endtask
+
+  // Every read is an unreliable 0, which ERASED_TABLE maps to LLR 0, except segments 0 and 4 of ERASED_ROW, read
+  // as reliable ones. Every check then has at least two inputs at 0, so every message is 0 and each decision is the
+  // hard bit read. Each row check takes one bit of every segment, so the row stays a row codeword, while the 128
+  // columns with a single 1 fail their column checks. Both segments belong to partition 0, so the block fails
+  // through partition 0's column flag alone. The schedule does not depend on the data, so the cycle count is taken
+  // from another result at the same ROUNDS.
+  task automatic build_erased_result(input int timing_from, output int result);
+    int slot;
+    int position;
+    int source_beat;
+    if (case_count == MAX_CASES || result_count == MAX_RESULTS) begin
+      fail("a run loads more vectors than the bench holds");
+      finish_run();
+    end
+    slot = case_count;
+    case_count++;
+    case_name[slot] = ERASED;
+    for (int beat = 0; beat < SOFT_BEATS; beat++) soft_image[slot * SOFT_BEATS + beat] = '0;
+    soft_image[slot * SOFT_BEATS + 24 * ERASED_ROW] = {128'h0, {128{1'b1}}};
+    soft_image[slot * SOFT_BEATS + 24 * ERASED_ROW + 2] = {128'h0, {128{1'b1}}};
+
+    result = result_count;
+    result_count++;
+    result_case[result] = slot;
+    result_rounds[result] = result_rounds[timing_from];
+    for (int beat = 0; beat < HARD_BEATS; beat++)
+      for (int bit_index = 0; bit_index < 256; bit_index++) begin
+        position = 256 * (beat % 12) + bit_index;
+        source_beat = slot * SOFT_BEATS + 24 * (beat / 12) + position / 128;
+        hard_image[result * HARD_BEATS + beat][bit_index] = soft_image[source_beat][2 * (position % 128)];
+      end
+    result_status[result * STATUS_WORDS] = 32'h0;
+    result_status[result * STATUS_WORDS + 1] = result_status[timing_from * STATUS_WORDS + 1];
+    result_status[result * STATUS_WORDS + 2] = ERASED_TABLE;
+    result_status[result * STATUS_WORDS + 3] = result_rounds[timing_from];
   endtask
 
   function automatic bit expected_pass(input int result);
@@ -1469,12 +1509,15 @@ module ldpc_top_tb;
   endtask
 
   // One round on a noisy block decoded with another LLR table, then on the block whose decision differs from
-  // its saturated extrinsic. Configuration writes meet each other and a running block.
+  // its saturated extrinsic, then on a block that fails only partition 0's column checks. Configuration writes meet
+  // each other and a running block.
   task automatic run_rounds1();
     int table_case;
     int decision;
+    int erased;
     load_result(TABLE, 1, table_case);
     load_result(DECISION, 1, decision);
+    build_erased_result(decision, erased);
     power_on(1'b0, 0);
     reg_write(ADDRESS_IRQ_STATUS, DONE | ABORT);
     reg_write(ADDRESS_CONFIG, 32'h3);
@@ -1494,8 +1537,17 @@ module ldpc_top_tb;
     queue_block(decision);
     wait_blocks_done(1, CYCLE_LIMIT, "block with another LLR table");
     check_done("block with another LLR table", 1'b1);
+
+    // The decision block passes and the next one fails in partition 0 alone, so a column flag of partition 0
+    // that keeps an old value shows in PASSED and FAIL_COUNT whichever value it holds.
+    wait_blocks_loaded(2, CYCLE_LIMIT, "load of the decision block");
+    repeat (40) @(posedge core_clk);
+    program_for(erased);
+    queue_block(erased);
     wait_blocks_done(2, CYCLE_LIMIT, "decision block");
-    check_done("decision block", 1'b0);
+    check_done("decision block", 1'b1);
+    wait_blocks_done(3, 2 * CYCLE_LIMIT, "block failing in partition 0 alone");
+    check_done("block failing in partition 0 alone", 1'b0);
   endtask
 
   task automatic check_config_write(input logic [31:0] value, input logic [31:0] expected);
