@@ -330,8 +330,9 @@ module xprop_tb;
     ahb_read(ADDRESS_CONFIG, data);
     ahb_read(ADDRESS_STATUS, data);
 
-    // Restart once the abort of the power-up core reset has arrived
+    // Restart once the abort of the power-up core reset has arrived. A restart is taken only with ABORT clear.
     for (int poll = 0; poll < 100 && data[2] !== 1'b1; poll++) ahb_read(ADDRESS_STATUS, data);
+    ahb_write(ADDRESS_IRQ_STATUS, 32'd2);
     ahb_write(ADDRESS_STATUS, 32'h10);
 
     // One block in, then part of its row pass
