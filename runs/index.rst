@@ -287,3 +287,21 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - 0 (deck, 644 of 3,220 windows)
      - 12,071 um2
+   * - 23 repairs, partition
+     - partition
+     - sign-off of the rebuilt layout
+     - +42.1 ps
+     - 0
+     - +9.3 ps FF
+     - 0
+     - 0 (deck, 64 of 320 windows)
+     - 11,867 um2
+   * - 23 repairs, top
+     - top
+     - global route, setup repair after the hold repair (stopped for the record)
+     - -203.8 ps (estimated, before that repair)
+     - -83,022.7 ps, 1,369 endpoints
+     - -229.2 ps FF before the hold repair
+     - 0
+     - -
+     - -

@@ -7,10 +7,10 @@ ldpc_partition,excepted_endpoints,0
 ldpc_partition,exceptions,2
 ldpc_partition,hold_slack_ns,0.009323
 ldpc_partition,period_ns,1.111
-ldpc_partition,power_mw,122.518
+ldpc_partition,power_mw,122.508
 ldpc_partition,setup_slack_ns,0.042078
 ldpc_partition,synth_cells,73492
-ldpc_partition,timed_endpoints,49914
+ldpc_partition,timed_endpoints,49922
 ldpc_partition,wire_length_um,717624
 ldpc_top,bench_block_cycles,42998
 ldpc_top,cell_area_um2,12071.3
