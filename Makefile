@@ -7,10 +7,10 @@ PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test lock model-test vectors code-tables function-top function-partition early early-partition early-top \
-	images signoff own-checks power-sources xprop slvt scan-check-partition scan-check-top
+	images signoff own-checks power-sources xprop slvt scan-check-partition scan-check-top prove-load-active
 
 # CI
-test: lock model-test function-partition function-top flow-ci early xprop
+test: lock model-test function-partition function-top flow-ci early xprop prove-load-active
 
 lock:
 	signoff lock
@@ -19,6 +19,10 @@ model-test:
 	$(PYTHON) model/code_search.py --check
 	$(PYTHON) model/make_vectors.py --check
 	$(PYTHON) -m pytest -q tests/model
+
+# The soft-input packer's load_active register against the decode of its beat position, by induction
+prove-load-active:
+	checks/load_active/prove.sh rtl/soft_input_packer.sv build/checks/load_active
 
 # GENERATED TABLES AND VECTORS
 code-tables:

@@ -130,7 +130,8 @@ $(TOP_DIR)/pdn.key: $(TOP_DIR)/floorplan.key flow/top/pdn.tcl FORCE
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.key | $(TOP_DIR)/floorplan.odb
 	$(call stage,$(TOP_DIR),pdn,$(TOP_ENV) IN_DB=$(TOP_DIR)/floorplan.odb $(OPENROAD) flow/top/pdn.tcl)
 
-$(TOP_DIR)/place.key: $(TOP_DIR)/pdn.key $(PART_DIR)/views.key flow/top/place.tcl flow/common/port_buffers.tcl \
+$(TOP_DIR)/place.key: $(TOP_DIR)/pdn.key $(PART_DIR)/views.key flow/top/place.tcl flow/top/soft_input_anchor.tcl \
+		flow/common/port_buffers.tcl \
 		constraints/ldpc_top.func.sdc FORCE
 	$(update_key)
 

@@ -71,7 +71,17 @@ module soft_input_packer (
     end
   end
 
-  assign load_active = row != 6'd0 || pair_high != 2'd0 || pair_low != 3'd0;
+  // LOAD ACTIVE
+  // A register equal to (row, pair_high, pair_low) != 0 in every cycle: the position is zero after a reset and
+  // after the last beat of a block, and not zero after any other beat. The round sequencer in the crossbar band
+  // then reads one register across the partition row, not a decode of the eleven position bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+    end else if (accept) begin
+      load_active <= !block_end;
+    end
+  end
 
   // PORT READY
   // Closed from the last beat of a block until its last column pass has ended

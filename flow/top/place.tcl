@@ -29,6 +29,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 source flow/common/port_buffers.tcl
 buffer_inputs {core_clk fabric_clk scan_in*}
+source flow/top/soft_input_anchor.tcl
 
 # GLOBAL PLACEMENT
 # The quick effort of CI leaves out the timing-driven and routability-driven modes
@@ -45,6 +46,7 @@ if {$::env(PLACE_EFFORT) eq "quick"} {
   # of 0.22 spreads it over about 400 um.
   global_placement -timing_driven -density 0.22
 }
+release_soft_input_anchor
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
