@@ -323,3 +323,21 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - 0
      - 0 (router)
      - -
+   * - 26 sign-off of run 25's top
+     - top
+     - sign-off in every mode and corner (DRC left out), ``make check-flat``, own checks
+     - -256.5 ps (sign-off); -273.4 ps flat
+     - -123,140.7 ps, 1,684 endpoints
+     - +4.6 ps FF (sign-off); +2.4 ps FF flat
+     - -
+     - not run
+     - -
+   * - 27 soft-input control south
+     - top
+     - global route, stopped in its last setup repair
+     - -98.5 ps after the clock tree (estimated); -446.9 ps at the global route's last setup repair
+     - -621.1 ps, 43 endpoints (clock tree)
+     - +7.8 ps FF (clock tree); -141.9 ps FF before the global route's hold repair (4,985 buffers)
+     - 0 (router)
+     - -
+     - -
