@@ -44,7 +44,9 @@ Timing, per mode and corner (sign-off's ``sta.tsv``)::
    shift FF  setup +274.1 ps                                                  hold +4.6 ps
 
 The worst setup path at SS runs from ``u_partition_0/result_row[0]`` to the crossbar's
-``gen_buffer[0].entry_data[366]`` and passes 14 of repair's ``rebuffer`` cells. At TT the worst is the soft-input
+``gen_buffer[0].entry_data[366]`` and passes 14 of repair's ``rebuffer`` cells (about 17 ps each). Four of the five
+paths in the report end through ``place44903``, a ``BUFx6f`` that takes 300.0 ps with 3.0 fF of load behind a net of
+54.4 fF from ``place44904``; its input slew was not read. At TT the worst is the soft-input
 decode into ``u_round_sequencer.sent_busy`` that run 27 replaces by a register. Hold is met in every mode and
 corner. Shift mode, whose constraints now hold the scan flops' ``SE`` pins and leave the clock gates passing the
 clock, times every register (``constrained`` passes) and meets setup and hold at every corner: the top's
