@@ -31,7 +31,9 @@ Check by check (the second attempt's function and logic checks, then the ``--onl
    OPEN  electrical   6 of 13: slew in both modes at every corner, port buffers
    OPEN  clocks       11 of 16: port register skew at every corner, clock pin slew at TT
    OPEN  ir           0 of 2: VDD 5.57%, VSS 4.96% against 1.4%
-   routing, levels, goals, faults: still running when the session ended (no result)
+   PASS  routing (10,598 s), levels
+   ERROR goals        bench_block_cycles not measured in the --only run, whose checks left out the bench
+   N/A   faults       none listed
    not run: drc (left out), antenna (the kit has no rules), frozen and rebuilt (nothing listed)
 
 Timing, per mode and corner (sign-off's ``sta.tsv``)::
