@@ -6,11 +6,11 @@ SIGNOFF_DIR := build/signoff
 CHECK_THREADS ?= 3
 FLAT_RUNS := func.SS func.TT func.FF shift.SS shift.TT shift.FF
 
-.PHONY: checks check-flat check-wire-cap fit-layer-rc check-stage-slack check-top
+.PHONY: checks check-flat check-wire-cap fit-layer-rc check-stage-slack check-top check-top-ir
 
-own-checks: check-flat check-wire-cap check-stage-slack check-top
+own-checks: check-flat check-wire-cap check-stage-slack check-top check-top-ir
 
-checks: check-flat check-wire-cap check-stage-slack check-top
+checks: check-flat check-wire-cap check-stage-slack check-top check-top-ir
 
 check-flat: $(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/flat/$(run).txt)
 
@@ -42,3 +42,15 @@ check-top:
 		BLOCK_LIBS=$(PART_DIR)/handoff/ldpc_partition.ss.lib \
 		PARTITION_LATENCY=$(PART_DIR)/handoff/clock_latency.ss.txt REPORT=$(CHECKS_DIR)/ldpc_top/top_figures.txt \
 		$(OPENROAD) checks/top_figures.tcl)
+
+# The top's static IR drop with each partition's current spread along its supply straps, with sign-off's power
+# of each instance and the feed points of its configuration
+TOP_IR_ENV := TECH_DIR=$(TECH_DIR) LIMITS=signoff/ldpc_top.limits.toml IN_DB=$(TOP_DIR)/final.odb \
+	POWER_TSV=$(SIGNOFF_DIR)/ldpc_top/power/instances.tsv PARTITION_REPORT=$(SIGNOFF_DIR)/ldpc_partition/report.json \
+	SOURCES=signoff/ldpc_top.power.toml REPORT=$(CHECKS_DIR)/ldpc_top/top_ir.txt
+
+check-top-ir:
+	$(call stage,$(CHECKS_DIR)/ldpc_top,top_ir_lumped,env PHASE=lumped $(TOP_IR_ENV) \
+		$(OPENROAD) -threads $(CHECK_THREADS) checks/top_ir.tcl)
+	$(call stage,$(CHECKS_DIR)/ldpc_top,top_ir_spread,env PHASE=spread $(TOP_IR_ENV) \
+		$(OPENROAD) -threads $(CHECK_THREADS) checks/top_ir.tcl)
