@@ -120,12 +120,13 @@ after the route. The stage took 2,292.8 s and read on its new extraction::
    eco: worst clock slew 223.3 ps at clkbuf_leaf_72_core_clk_regs/A (limit 320 ps)
 
 The partition abstract (4.7 s), fill and final database (161.9 s) and the GDS (75.5 s) followed, so run 29 is a
-whole top layout of run 27's RTL; ``runs/images/ldpc_top_routed.png`` is its final database
-(``flow/common/layout_image.tcl``, supply nets hidden). A scratch session on the ECO's database and its extraction
-(one SPEF for every corner) listed the worst setup endpoints at SS: ``u_skid_gate``'s enable -93.6 ps and
-``u_output_gate``'s -70.9 ps, both from ``hard_out_ready``; ``gen_buffer[0].empty`` -76.3 ps and ``gen_buffer[0]``
-entries from -49.6 ps, from ``u_partition_0/result_row[0]`` and ``u_partition_3/result_row[0]``; and
-``channel_read_address`` from -50.4 ps, from ``u_partition_0/fetch_segment[3]``. It has not been signed off: the next commit changes the RTL (run 30), and the
+whole top layout of run 27's RTL; ``runs/images/ldpc_top_routed.png`` showed its final database
+(``flow/common/layout_image.tcl``, supply nets hidden) until the picture of run 30's final database replaced it. A
+scratch session on the ECO's database and its extraction (one SPEF for every corner) listed the worst setup
+endpoints at SS: ``u_skid_gate``'s enable -93.6 ps and ``u_output_gate``'s -70.9 ps, both from ``hard_out_ready``;
+``gen_buffer[0].empty`` -76.3 ps and ``gen_buffer[0]`` entries from -49.6 ps, from ``u_partition_0/result_row[0]``
+and ``u_partition_3/result_row[0]``; and ``channel_read_address`` from -50.4 ps, from
+``u_partition_0/fetch_segment[3]``. It has not been signed off: the next commit changes the RTL (run 30), and the
 top's sign-off needs the machine to itself for several hours.
 
 A probe on run 25's ``grt_setup.odb``

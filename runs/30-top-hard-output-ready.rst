@@ -78,6 +78,35 @@ this stage were the two gate enables (-147.3 and -133.3 ps), its next -42.4 ps.
 Detailed route
 --------------
 
-3,581.1 s, 0 violations after the last iteration. The ECO stage had started on it when this record was written;
-the stages from the ECO on (ECO, partition abstract, fill and final database, GDS) and the top's sign-off are still
-to run on this layout.
+3,581.1 s, 0 violations after the last iteration.
+
+ECO, fill and GDS
+-----------------
+
+The ECO stage resumed from the routed database in the next session (``make -f flow/flow.mk FLOW_THREADS=8
+top-gds``, the same build folder, the machine otherwise running the partition's sign-off). Its figures come from
+the flow's own extraction before and after the repair::
+
+   eco_before ss: setup WNS -143.8 ps, hold WNS 29.4 ps
+   eco_before tt: setup WNS 80.7 ps, hold WNS 7.5 ps
+   eco_before ff: setup WNS 165.0 ps, hold WNS -10.0 ps
+   eco_before: setup TNS -4,225.3 ps, failing setup endpoints 194, failing hold endpoints 22
+   repair: 274 cells added, 184 resized, 0 moved, 0 removed; 965 nets routed again
+   detailed route: 0 violations after the last iteration
+   eco ss: setup WNS -141.9 ps, hold WNS 29.5 ps     (run 29: -93.1 ps, +12.8 ps)
+   eco tt: setup WNS 100.7 ps, hold WNS 18.2 ps      (run 29: +35.1 ps, +16.2 ps)
+   eco ff: setup WNS 165.1 ps, hold WNS 8.5 ps       (run 29: +106.0 ps, +5.2 ps)
+   eco: setup TNS -18,825.6 ps, failing setup endpoints 463, failing hold endpoints 0   (run 29: -3,550 ps, 172)
+
+The hold repair did its work (22 endpoints, 47 buffers, hold +8.5 ps at FF), but the setup repair made the
+layout worse: the worst endpoint moved by 1.9 ps while the total went from -4.2 ns on 194 endpoints to -18.8 ns
+on 463. Its own table shows the cause. It repairs on placement parasitics (the top's ECO stage explains why), and
+after 1,255 passes its estimate read -106.5 ps at ``gen_buffer[0].entry_data[897]`` with the total already three
+times the starting one (-14,576.5 ps); legalization and the estimate of the final row then read -143.9 ps on 781
+endpoints. The nets that it changed were routed again and extracted longer than estimated. Run 29's ECO had also
+ended worse than it started (-85.3 to -93.1 ps). The setup repair of this stage is therefore not worth keeping
+for the top: the next layout should take it out, or keep its result only when the extraction afterwards reads a
+smaller total, and rely on the global route's setup session. That change has not been made or run.
+
+The partition abstract stage took 3.4 s, the final stage (fill, final database, extraction) 142.3 s and the GDS
+63.4 s. This layout is the one signed off in run 31. Its picture is ``runs/images/ldpc_top_routed.png``.

@@ -361,10 +361,20 @@ as the sign-off command wrote them with ``--record`` (``make signoff``), against
      - -
    * - 30 hard_out_ready at the data inputs
      - top
-     - detailed route (0 violations); the ECO not run
-     - -141.4 ps (global route)
-     - -1,234.2 ps, 48 endpoints (global route)
-     - -4.2 ps FF (global route)
+     - GDS
+     - -141.9 ps after the ECO (flow extraction); -143.8 ps before it, -141.4 ps at the global route
+     - -18,825.6 ps, 463 endpoints after the ECO; -4,225.3 ps, 194 endpoints before it
+     - +8.5 ps FF (after the ECO)
      - 0 (router)
-     - -
+     - 0 (detailed route and ECO)
      - 56,682.7 um2 after synthesis
+   * - 31 sign-off of run 30's layout and the partition
+     - both
+     - partition ``SIGNOFF PASS`` (recorded); top every check but routing in the whole run, stopped by the
+       out-of-memory killer, then routing alone
+     - -141.9 ps (top sign-off)
+     - -18,825.6 ps, 463 endpoints (top sign-off)
+     - +8.5 ps FF (top sign-off); -3.9 ps FF flat
+     - 0 (router)
+     - passed (644 of 3,220 windows)
+     - -
