@@ -197,8 +197,9 @@ the fabric's synchronized reset is released, also after a pulse that holds no ``
 
 A block passes the syndrome check when its hard decisions satisfy every row check and every column check
 (specification, sections Syndrome check and Column-check flag). Every write to ``CONFIG`` or ``LLR_TABLE`` sends
-the configuration, even one that changes no value. ``SYNCING`` falls when the core's acknowledge has returned, by
-which time the core holds the new configuration.
+the configuration, even one that changes no value. ``SYNCING`` is 1 from the ``fabric_clk`` edge that completes
+such a write, so the transfer after the write reads it as 1, also one whose address phase is the write's data
+phase. It falls when the core's acknowledge has returned, by which time the core holds the new configuration.
 
 The block's ``DONE`` event is raised when its last hard-output beat has been accepted. ``BUSY`` then falls unless
 the next block has begun to load. A block's first pass starts at most 21 ``core_clk`` cycles after the later of its

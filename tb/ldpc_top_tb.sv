@@ -1567,6 +1567,41 @@ module ldpc_top_tb;
     reg_expect(address, mask, original, {what, " after a write"});
   endtask
 
+  // SYNCING is 1 from the fabric_clk edge that completes a write of CONFIG or LLR_TABLE, also one that changes no
+  // value, and falls within 12 fabric_clk cycles of that edge when no other configuration message crosses. Each
+  // case starts with no configuration on its way, and the value written is the one that the register holds.
+  task automatic check_syncing(input logic [31:0] address, input string name);
+    logic [31:0] held;
+    logic [31:0] status;
+    longint written;
+    wait_config_synced();
+    reg_read(address, held);
+    reg_write(address, held);
+    written = fabric_cycle;
+    reg_read(ADDRESS_STATUS, status);
+    if ((status & SYNCING) == 0)
+      fail($sformatf("STATUS.SYNCING reads 0 in the transfer right after a write of %s", name));
+    while ((status & SYNCING) != 0) begin
+      if (fabric_cycle - written > 12) begin
+        fail($sformatf("STATUS.SYNCING still reads 1 %0d fabric cycles after a write of %s", fabric_cycle - written,
+                       name));
+        break;
+      end
+      reg_read(ADDRESS_STATUS, status);
+    end
+
+    // a read of STATUS whose address phase is the write's data phase
+    wait_config_synced();
+    ahb_drive(1'b1, NONSEQ, 1'b1, address, 32'h0);
+    ahb_edge({"write of ", name, " before a pipelined read of STATUS"});
+    ahb_drive(1'b1, NONSEQ, 1'b0, ADDRESS_STATUS, held);
+    ahb_edge({"write of ", name, " before a pipelined read of STATUS"});
+    ahb_drive(1'b0, IDLE, 1'b0, ADDRESS_STATUS, 32'h0);
+    if ((ahb_hrdata & SYNCING) == 0)
+      fail($sformatf("a read of STATUS right behind a write of %s gives %h, SYNCING 0", name, ahb_hrdata));
+    ahb_edge("pipelined read of STATUS");
+  endtask
+
   // Register access rules, the interrupt and the counters, with a noisy block that one round leaves uncorrected,
   // so it counts as failed.
   task automatic run_registers();
@@ -1584,6 +1619,8 @@ module ldpc_top_tb;
     check_read_only(ADDRESS_FAIL_COUNT, 32'hFFFFFFFF, "FAIL_COUNT");
     reg_write(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
     reg_expect(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF, 32'h0, "IRQ_STATUS after a write of ones");
+    check_syncing(ADDRESS_CONFIG, "CONFIG");
+    check_syncing(ADDRESS_LLR_TABLE, "LLR_TABLE");
 
     check_config_write(32'h1, 32'h1);
     check_config_write(32'h0, 32'h1);
